@@ -1,0 +1,621 @@
+// Store pool and block slots
+
+module rdoq_sched #(
+  parameter int LANES = 4
+) (
+  input  logic         clk,
+  input  logic         reset,
+  input  logic         scan_en,
+  output logic [1:0]   phase,
+
+  // intake
+  output logic         empty_available,
+  output logic [2:0]   empty_store,
+  input  logic         open_valid,
+  input  logic [2:0]   open_store,
+  input  logic         close_valid,
+  input  logic [2:0]   close_store,
+  input  logic         close_linked,
+  input  logic         add_valid,
+  input  logic [2:0]   add_store,
+  input  logic         write_valid,
+  input  logic [2:0]   write_store,
+  input  logic [5:0]   write_word,
+  input  logic [255:0] write_data,
+
+  // job records
+  input  logic [7:0]   record_id    [64],
+  input  logic [4:0]   record_table [64],
+  input  logic [1:0]   record_log2w [64],
+  input  logic [1:0]   record_log2h [64],
+  input  logic [5:0]   record_base  [64],
+  input  logic [5:0]   record_next  [64],
+  input  logic [5:0]   store_first  [6],
+  input  logic [5:0]   store_last   [6],
+
+  // emission
+  input  logic         emit_read_valid,
+  input  logic [2:0]   emit_read_store,
+  input  logic [5:0]   emit_read_word,
+  input  logic         retire_a_valid,
+  input  logic [2:0]   retire_a_store,
+  input  logic         retire_b_valid,
+  input  logic [2:0]   retire_b_store,
+  output logic [5:0]   store_finished,
+  output logic         store_freed,
+
+  // decision steps
+  output logic         step_valid,
+  output logic [1:0]   step_slot,
+  output logic         step_zero,
+  output logic [2:0]   step_diag,
+  output logic         step_part,
+  output logic         step_job_start,
+  output logic         step_sb_first,
+  output logic         step_sb_scan0,
+  output logic         step_job_last,
+  output logic [2:0]   step_sx,
+  output logic [2:0]   step_sy,
+  output logic [1:0]   step_log2w,
+  output logic [1:0]   step_log2h,
+  output logic [14:0]  step_tag,
+  output logic [7:0]   step_job_id,
+  output logic [255:0] step_residual,
+
+  // table prefetch
+  output logic         pf_valid,
+  output logic [1:0]   pf_slot,
+  output logic [2:0]   pf_word,
+  output logic [63:0]  pf_rt0,
+  output logic [63:0]  pf_rt1,
+  output logic         table_read_enable,
+  output logic [6:0]   table_read_address,
+  input  logic [63:0]  table_read_data0,
+  input  logic [63:0]  table_read_data1,
+
+  // level write-back and results
+  input  logic         wb_valid,
+  input  logic [8:0]   wb_place,
+  input  logic [255:0] wb_levels,
+  input  logic         res_valid,
+  input  logic [8:0]   res_place,
+
+  // stores
+  output logic         store_enable     [6],
+  output logic         store_write      [6],
+  output logic [5:0]   store_address    [6],
+  output logic [255:0] store_write_data [6],
+  input  logic [255:0] store_read_data  [6],
+
+  // status
+  output logic [5:0]   status_empty,
+  output logic [5:0]   status_running,
+  output logic [3:0]   status_busy,
+  output logic         event_wait
+);
+
+  localparam logic [2:0] EMPTY    = 3'd0;
+  localparam logic [2:0] LOADING  = 3'd1;
+  localparam logic [2:0] LOADED   = 3'd2;
+  localparam logic [2:0] RUNNING  = 3'd3;
+  localparam logic [2:0] FINISHED = 3'd4;
+
+  // store pool
+  logic [2:0]  store_state [6];
+  logic [6:0]  store_count [6];
+  logic [2:0]  loaded_fifo [8];
+  logic [2:0]  loaded_read;
+  logic [2:0]  loaded_write;
+  logic        loaded_any;
+  logic [2:0]  loaded_head;
+  logic        any_loading;
+  logic [5:0]  free_ready;
+  logic [2:0]  free_store;
+  logic        claim;
+  logic        finish_valid;
+  logic [2:0]  finish_store;
+
+  // slot contexts
+  logic        busy        [4];
+  logic        job_started [4];
+  logic [2:0]  job_store   [4];
+  logic [5:0]  job_record  [4];
+  logic [7:0]  job_id      [4];
+  logic [4:0]  job_table   [4];
+  logic [1:0]  job_log2w   [4];
+  logic [1:0]  job_log2h   [4];
+  logic [5:0]  job_base    [4];
+  logic        job_last    [4];
+  logic [5:0]  job_next    [4];
+  logic [5:0]  sb_index    [4];
+  logic [2:0]  sb_x        [4];
+  logic [2:0]  sb_y        [4];
+  logic [2:0]  diag        [4];
+  logic        part        [4];
+  logic        diags_done  [4];
+  logic        next_valid  [4];
+  logic [2:0]  next_store  [4];
+  logic [5:0]  next_record [4];
+  logic [7:0]  next_id     [4];
+  logic [4:0]  next_table  [4];
+  logic [1:0]  next_log2w  [4];
+  logic [1:0]  next_log2h  [4];
+  logic [5:0]  next_base   [4];
+  logic        next_last   [4];
+  logic [5:0]  next_next   [4];
+  logic        held        [4];
+  logic [1:0]  read_shift  [4];
+  logic        request     [4];
+  logic [2:0]  request_store [4];
+  logic [5:0]  request_word  [4];
+  logic        request_grant [4];
+  logic        table_ready [4];
+  logic        fetching    [4];
+
+  // decision of the slot that issues next cycle
+  logic [1:0]  decide;
+  logic [2:0]  width_last;
+  logic [2:0]  height_last;
+  logic        sb_last;
+  logic        part_last;
+  logic        issue_diag;
+  logic        issue_zero;
+  logic        last_diag_issue;
+  logic        job_end;
+  logic        promote;
+  logic        want_next;
+  logic        lookup_same;
+  logic        lookup_claim;
+  logic [5:0]  lookup_record;
+  logic [2:0]  lookup_store;
+  logic        read_free;
+  logic        target_valid;
+  logic [2:0]  target_store;
+  logic [5:0]  target_word;
+  logic        read_set;
+  logic [3:0]  next_diagonal;
+  logic [2:0]  advance_x;
+  logic [2:0]  advance_y;
+  logic        residual_clk;
+
+  // prefetch engine
+  logic        engine_busy;
+  logic [1:0]  engine_slot;
+  logic [2:0]  engine_word;
+  logic [6:0]  engine_address;
+  logic        fetch_want  [4];
+  logic [4:0]  fetch_table [4];
+  logic        fetch_start;
+  logic [1:0]  fetch_slot;
+  logic [2:0]  pf_valid_pipe;
+  logic [1:0]  pf_slot_pipe [3];
+  logic [2:0]  pf_word_pipe [3];
+
+  // write-back and result fields
+  logic [2:0]  wb_store;
+  logic [5:0]  wb_word;
+  logic [5:0]  res_record;
+  logic [2:0]  res_store;
+
+  assign wb_store   = wb_place[8:6];
+  assign wb_word    = wb_place[5:0];
+  assign res_record = res_place[8:3];
+  assign res_store  = res_place[2:0];
+
+  // count phases
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      phase <= 2'd0;
+    end else begin
+      phase <= phase + 2'd1;
+    end
+  end
+
+  assign decide = phase + 2'd1;
+
+  // summarize the pool
+  always_comb begin
+    empty_available = 1'b0;
+    empty_store     = 3'd0;
+    any_loading     = 1'b0;
+    free_ready      = 6'd0;
+    for (int s = 5; s >= 0; s--) begin
+      if (store_state[s] == EMPTY) begin
+        empty_available = 1'b1;
+        empty_store     = 3'(s);
+      end
+    end
+    for (int s = 0; s < 6; s++) begin
+      status_empty[s]   = store_state[s] == EMPTY;
+      status_running[s] = store_state[s] == RUNNING;
+      store_finished[s] = store_state[s] == FINISHED;
+      any_loading       = any_loading | (store_state[s] == LOADING);
+      free_ready[s]     = (store_state[s] == FINISHED) && (store_count[s] == 7'd0);
+    end
+    free_store = 3'd0;
+    for (int s = 5; s >= 0; s--) begin
+      if (free_ready[s]) begin
+        free_store = 3'(s);
+      end
+    end
+    for (int n = 0; n < 4; n++) begin
+      status_busy[n] = busy[n];
+    end
+  end
+
+  assign loaded_any   = loaded_read != loaded_write;
+  assign loaded_head  = loaded_fifo[loaded_read];
+  assign finish_valid = res_valid && (res_record == store_last[res_store]);
+  assign finish_store = res_store;
+
+  // move stores between states
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      for (int s = 0; s < 6; s++) begin
+        store_state[s] <= EMPTY;
+      end
+      loaded_read  <= 3'd0;
+      loaded_write <= 3'd0;
+      store_freed  <= 1'b0;
+    end else begin
+      if (open_valid) begin
+        store_state[open_store] <= LOADING;
+      end
+      if (close_valid) begin
+        store_state[close_store] <= close_linked ? LOADED : FINISHED;
+      end
+      if (close_valid && close_linked) begin
+        loaded_fifo[loaded_write] <= close_store;
+        loaded_write              <= loaded_write + 3'd1;
+      end
+      if (claim) begin
+        store_state[loaded_head] <= RUNNING;
+        loaded_read              <= loaded_read + 3'd1;
+      end
+      if (finish_valid) begin
+        store_state[finish_store] <= FINISHED;
+      end
+      if (|free_ready) begin
+        store_state[free_store] <= EMPTY;
+      end
+      store_freed <= |free_ready;
+    end
+  end
+
+  // count held jobs of each store
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 6; s++) begin
+      if (reset) begin
+        store_count[s] <= 7'd0;
+      end else begin
+        store_count[s] <= store_count[s]
+                        + {6'd0, add_valid && (add_store == 3'(s))}
+                        - {6'd0, retire_a_valid && (retire_a_store == 3'(s))}
+                        - {6'd0, retire_b_valid && (retire_b_store == 3'(s))};
+      end
+    end
+  end
+
+  // decide the next step of one slot
+  always_comb begin
+    width_last  = 3'((4'd1 << job_log2w[decide]) - 4'd1);
+    height_last = 3'((4'd1 << job_log2h[decide]) - 4'd1);
+    sb_last     = (sb_x[decide] == width_last) && (sb_y[decide] == height_last);
+    part_last   = step_part_last(diag[decide], part[decide]);
+
+    issue_diag      = busy[decide] && !diags_done[decide] && held[decide] && (job_started[decide] || table_ready[decide]);
+    issue_zero      = busy[decide] && diags_done[decide];
+    last_diag_issue = issue_diag && (diag[decide] == 3'd6);
+    job_end         = issue_zero && sb_last;
+    promote         = next_valid[decide] && (job_end || !busy[decide]);
+
+    want_next    = !next_valid[decide] && (!busy[decide] || job_started[decide]);
+    lookup_same  = want_next && busy[decide] && !job_last[decide];
+    lookup_claim = want_next && (!busy[decide] || job_last[decide]) && loaded_any;
+    claim        = lookup_claim;
+    lookup_record = lookup_same ? job_next[decide] : store_first[loaded_head];
+    lookup_store  = lookup_same ? job_store[decide] : loaded_head;
+
+    // read the subblock that starts next
+    read_free = !held[decide] && (read_shift[decide] == 2'd0) && !request[decide];
+    if (!diags_done[decide] && !last_diag_issue) begin
+      target_valid = 1'b1;
+      target_store = job_store[decide];
+      target_word  = job_base[decide] + sb_index[decide];
+    end else if (!sb_last) begin
+      target_valid = 1'b1;
+      target_store = job_store[decide];
+      target_word  = job_base[decide] + sb_index[decide] + 6'd1;
+    end else begin
+      target_valid = next_valid[decide];
+      target_store = next_store[decide];
+      target_word  = next_base[decide];
+    end
+    read_set = busy[decide] && (last_diag_issue || read_free) && target_valid;
+
+    // step the subblock scan
+    next_diagonal = {1'b0, sb_x[decide]} + {1'b0, sb_y[decide]} + 4'd1;
+    if ((sb_y[decide] != 3'd0) && (sb_x[decide] != width_last)) begin
+      advance_x = sb_x[decide] + 3'd1;
+      advance_y = sb_y[decide] - 3'd1;
+    end else begin
+      advance_y = (next_diagonal > {1'b0, height_last}) ? height_last : next_diagonal[2:0];
+      advance_x = 3'(next_diagonal - {1'b0, advance_y});
+    end
+  end
+
+  // count steps lost by an idle slot
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      event_wait <= 1'b0;
+    end else begin
+      event_wait <= !busy[decide] && !next_valid[decide] && !loaded_any && any_loading;
+    end
+  end
+
+  // issue the step
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      step_valid <= 1'b0;
+    end else begin
+      step_valid <= issue_diag || issue_zero;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    step_slot      <= decide;
+    step_zero      <= issue_zero;
+    step_diag      <= diag[decide];
+    step_part      <= part[decide];
+    step_job_start <= issue_diag && !job_started[decide];
+    step_sb_first  <= issue_diag && (diag[decide] == 3'd0) && !part[decide];
+    step_sb_scan0  <= sb_index[decide] == 6'd0;
+    step_job_last  <= job_end;
+    step_sx        <= sb_x[decide];
+    step_sy        <= sb_y[decide];
+    step_log2w     <= job_log2w[decide];
+    step_log2h     <= job_log2h[decide];
+    step_tag       <= {job_record[decide], job_store[decide], job_base[decide] + sb_index[decide]};
+    step_job_id    <= job_id[decide];
+  end
+
+  // load the residual word of a diagonal step
+  clock_gate u_residual_gate (
+    .clk       (clk),
+    .enable    (issue_diag),
+    .scan_en   (scan_en),
+    .gated_clk (residual_clk)
+  );
+
+  always_ff @(posedge residual_clk) begin
+    step_residual <= store_read_data[job_store[decide]];
+  end
+
+  // update the deciding slot
+  always_ff @(posedge clk) begin
+    for (int n = 0; n < 4; n++) begin
+      if (reset) begin
+        busy[n]        <= 1'b0;
+        job_started[n] <= 1'b0;
+        next_valid[n]  <= 1'b0;
+        diags_done[n]  <= 1'b0;
+        diag[n]        <= 3'd0;
+        part[n]        <= 1'b0;
+      end else if (decide == 2'(n)) begin
+        if (issue_diag) begin
+          job_started[n] <= 1'b1;
+          if (!part_last) begin
+            part[n] <= 1'b1;
+          end else if (diag[n] == 3'd6) begin
+            diags_done[n] <= 1'b1;
+          end else begin
+            diag[n] <= diag[n] + 3'd1;
+            part[n] <= 1'b0;
+          end
+        end
+
+        if (issue_zero) begin
+          diags_done[n] <= 1'b0;
+          diag[n]       <= 3'd0;
+          part[n]       <= 1'b0;
+          if (!sb_last) begin
+            sb_index[n] <= sb_index[n] + 6'd1;
+            sb_x[n]     <= advance_x;
+            sb_y[n]     <= advance_y;
+          end else if (!next_valid[n]) begin
+            busy[n] <= 1'b0;
+          end
+        end
+
+        if (promote) begin
+          busy[n]        <= 1'b1;
+          job_started[n] <= 1'b0;
+          job_store[n]   <= next_store[n];
+          job_record[n]  <= next_record[n];
+          job_id[n]      <= next_id[n];
+          job_table[n]   <= next_table[n];
+          job_log2w[n]   <= next_log2w[n];
+          job_log2h[n]   <= next_log2h[n];
+          job_base[n]    <= next_base[n];
+          job_last[n]    <= next_last[n];
+          job_next[n]    <= next_next[n];
+          sb_index[n]    <= 6'd0;
+          sb_x[n]        <= 3'd0;
+          sb_y[n]        <= 3'd0;
+          diag[n]        <= 3'd0;
+          part[n]        <= 1'b0;
+          diags_done[n]  <= 1'b0;
+          next_valid[n]  <= 1'b0;
+        end
+
+        if (lookup_same || lookup_claim) begin
+          next_valid[n]  <= 1'b1;
+          next_store[n]  <= lookup_store;
+          next_record[n] <= lookup_record;
+          next_id[n]     <= record_id[lookup_record];
+          next_table[n]  <= record_table[lookup_record];
+          next_log2w[n]  <= record_log2w[lookup_record];
+          next_log2h[n]  <= record_log2h[lookup_record];
+          next_base[n]   <= record_base[lookup_record];
+          next_last[n]   <= lookup_record == store_last[lookup_store];
+          next_next[n]   <= record_next[lookup_record];
+        end
+      end
+    end
+  end
+
+  // request and track subblock reads
+  always_comb begin
+    for (int n = 0; n < 4; n++) begin
+      request_grant[n] = request[n] && !(wb_valid && (wb_store == request_store[n]));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int n = 0; n < 4; n++) begin
+      if (reset) begin
+        request[n]    <= 1'b0;
+        read_shift[n] <= 2'd0;
+        held[n]       <= 1'b0;
+      end else begin
+        read_shift[n] <= {read_shift[n][0], request_grant[n]};
+        if (read_shift[n][1]) begin
+          held[n] <= 1'b1;
+        end
+        if (request_grant[n]) begin
+          request[n] <= 1'b0;
+        end
+        if (decide == 2'(n)) begin
+          if (last_diag_issue) begin
+            held[n] <= 1'b0;
+          end
+          if (read_set) begin
+            request[n]       <= 1'b1;
+            request_store[n] <= target_store;
+            request_word[n]  <= target_word;
+          end
+        end
+      end
+    end
+  end
+
+  // drive the store ports
+  always_comb begin
+    for (int s = 0; s < 6; s++) begin
+      store_enable[s]     = 1'b0;
+      store_write[s]      = 1'b0;
+      store_address[s]    = emit_read_word;
+      store_write_data[s] = write_data;
+      if (emit_read_valid && (emit_read_store == 3'(s))) begin
+        store_enable[s] = 1'b1;
+      end
+      for (int n = 0; n < 4; n++) begin
+        if (request_grant[n] && (request_store[n] == 3'(s))) begin
+          store_enable[s]  = 1'b1;
+          store_address[s] = request_word[n];
+        end
+      end
+      if (write_valid && (write_store == 3'(s))) begin
+        store_enable[s]  = 1'b1;
+        store_write[s]   = 1'b1;
+        store_address[s] = write_word;
+      end
+      if (wb_valid && (wb_store == 3'(s))) begin
+        store_enable[s]     = 1'b1;
+        store_write[s]      = 1'b1;
+        store_address[s]    = wb_word;
+        store_write_data[s] = wb_levels;
+      end
+    end
+  end
+
+  // choose a slot for the next table fetch
+  always_comb begin
+    fetch_start = 1'b0;
+    fetch_slot  = 2'd0;
+    for (int n = 0; n < 4; n++) begin
+      fetch_table[n] = (busy[n] && !job_started[n]) ? job_table[n] : next_table[n];
+      fetch_want[n]  = ((busy[n] && !job_started[n]) || next_valid[n]) && !table_ready[n] && !fetching[n];
+    end
+    for (int n = 3; n >= 0; n--) begin
+      if (fetch_want[n] && !engine_busy) begin
+        fetch_start = 1'b1;
+        fetch_slot  = 2'(n);
+      end
+    end
+  end
+
+  // read five table words
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      engine_busy    <= 1'b0;
+      engine_slot    <= 2'd0;
+      engine_word    <= 3'd0;
+      engine_address <= 7'd0;
+    end else if (fetch_start) begin
+      engine_busy    <= 1'b1;
+      engine_slot    <= fetch_slot;
+      engine_word    <= 3'd0;
+      engine_address <= {fetch_table[fetch_slot], 2'd0} + {2'd0, fetch_table[fetch_slot]};
+    end else if (engine_busy) begin
+      engine_busy    <= engine_word != 3'd4;
+      engine_word    <= engine_word + 3'd1;
+      engine_address <= engine_address + 7'd1;
+    end
+  end
+
+  assign table_read_enable  = engine_busy;
+  assign table_read_address = engine_address;
+
+  // align the slot and word with the captured table word
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pf_valid_pipe <= 3'd0;
+    end else begin
+      pf_valid_pipe <= {pf_valid_pipe[1:0], engine_busy};
+    end
+    pf_slot_pipe[0] <= engine_slot;
+    pf_slot_pipe[1] <= pf_slot_pipe[0];
+    pf_slot_pipe[2] <= pf_slot_pipe[1];
+    pf_word_pipe[0] <= engine_word;
+    pf_word_pipe[1] <= pf_word_pipe[0];
+    pf_word_pipe[2] <= pf_word_pipe[1];
+  end
+
+  assign pf_valid = pf_valid_pipe[2];
+  assign pf_slot  = pf_slot_pipe[2];
+  assign pf_word  = pf_word_pipe[2];
+  assign pf_rt0   = table_read_data0;
+  assign pf_rt1   = table_read_data1;
+
+  // mark the table of the slot's next job
+  always_ff @(posedge clk) begin
+    for (int n = 0; n < 4; n++) begin
+      if (reset) begin
+        table_ready[n] <= 1'b0;
+        fetching[n]    <= 1'b0;
+      end else begin
+        if (fetch_start && (fetch_slot == 2'(n))) begin
+          fetching[n] <= 1'b1;
+        end
+        if (pf_valid && (pf_slot == 2'(n)) && (pf_word == 3'd4)) begin
+          fetching[n]    <= 1'b0;
+          table_ready[n] <= 1'b1;
+        end
+        if ((decide == 2'(n)) && issue_diag && !job_started[n]) begin
+          table_ready[n] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // find the last step of a diagonal
+  function automatic logic step_part_last(input logic [2:0] diagonal, input logic step_index);
+    int length;
+    int steps;
+    length = (diagonal <= 3'd3) ? int'(diagonal) + 1 : 7 - int'(diagonal);
+    steps  = (length + LANES - 1) / LANES;
+    return int'(step_index) == steps - 1;
+  endfunction
+
+endmodule
