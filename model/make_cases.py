@@ -170,7 +170,7 @@ class Run:
 
         counts = self.model.counts
         meta = [len(self.beats), len(results), len(levels), self.inst_id, counts["abort"], counts["bad"],
-                counts["drop"], 0, counts["overrun"], self.flags, coefficients] + [0] * 5
+                counts["drop"], 0, counts["overrun"], self.flags, coefficients, self.lanes] + [0] * 4
         folder.mkdir(parents=True, exist_ok=True)
         (folder / "meta.hex").write_text("".join("%08x\n" % v for v in meta))
         (folder / "beats.hex").write_text("".join("%04x%02x%06x%064x\n" % b for b in self.beats))
@@ -522,7 +522,7 @@ def compare(expected, actual):
 
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench cases from the reference model.")
-    parser.add_argument("--lanes", type=int, default=4, choices=(2, 3, 4))
+    parser.add_argument("--lanes", type=int, default=2, choices=(2, 3, 4))
     parser.add_argument("--check", action="store_true", help="regenerate and compare with the cases present")
     parser.add_argument("--out", type=Path, default=CASES)
     args = parser.parse_args()
