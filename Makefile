@@ -1,0 +1,135 @@
+# rdoq build
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+LANES ?= 4
+UTILIZATION ?= 54
+PYTHON ?= python3
+
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+BUILD ?= build/rdoq
+STAMPS = $(BUILD)/stamps
+RESULTS = $(BUILD)/results/asap7/rdoq/base
+LOGS = $(BUILD)/logs/asap7/rdoq/base
+REPORTS = $(BUILD)/reports/asap7/rdoq/base
+OUTLINE_MK = $(BUILD)/outline.mk
+
+# The platform overwrites DONT_USE_CELLS unless it is given on make's command line. DFFHQx4 has no scan twin and
+# the RVT cells are loaded only for the SDC's port drivers.
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	FLOW_HOME=$(FLOW_HOME) \
+	WORK_HOME=$(abspath $(BUILD)) \
+	RDOQ_ROOT=$(CURDIR) \
+	RTL_FILES="$(abspath $(RTL_FILES))" \
+	LANES=$(LANES) \
+	OUTLINE_MK=$(abspath $(OUTLINE_MK)) \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS="$(DONT_USE_CELLS)"
+
+STAGE = $(PYTHON) flow/stage.py
+
+SYNTH_INPUTS = $(RTL_FILES) flow/config.mk flow/rdoq.flow.sdc constraints/rdoq.func.sdc
+FLOORPLAN_INPUTS = $(STAMPS)/synth.sha flow/outline.py flow/setup.tcl flow/pins.tcl flow/floorplan.tcl \
+	flow/scan_swap.tcl flow/pdn.tcl
+GLOBAL_PLACE_INPUTS = $(STAMPS)/floorplan.sha flow/setup.tcl flow/scan_stitch.tcl
+DETAIL_PLACE_INPUTS = $(STAMPS)/global_place.sha
+
+.PHONY: synth floorplan global_place place ci-place check-flow check-floorplan check-floorplan-bad check-log-bad ci cases-check model-test \
+	clean-flow
+
+synth: $(STAMPS)/synth.sha
+floorplan: $(STAMPS)/floorplan.sha
+global_place: $(STAMPS)/global_place.sha
+place: $(STAMPS)/place.sha
+
+# Stages
+# Each stamp holds the digest of its inputs and is rewritten only when that changes, so a stage reruns when the
+# content of its inputs changes and never for a file's date alone.
+$(STAMPS)/synth.sha: FORCE
+	@$(STAGE) --name synth --stamp $@ --inputs $(SYNTH_INPUTS) \
+		--settings "LANES=$(LANES)" "DONT_USE_CELLS=$(DONT_USE_CELLS)" --outputs $(RESULTS)/1_synth.odb -- \
+		$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+$(STAMPS)/floorplan.sha: $(STAMPS)/synth.sha FORCE
+	@$(STAGE) --name floorplan --stamp $@ --inputs $(FLOORPLAN_INPUTS) --settings "UTILIZATION=$(UTILIZATION)" --outputs $(RESULTS)/2_floorplan.odb -- \
+		bash -c '$(PYTHON) flow/outline.py $(REPORTS)/synth_stat.txt $(OUTLINE_MK) --utilization $(UTILIZATION) && $(ORFS) do-floorplan'
+
+$(STAMPS)/global_place.sha: $(STAMPS)/floorplan.sha FORCE
+	@$(STAGE) --name global_place --stamp $@ --inputs $(GLOBAL_PLACE_INPUTS) --outputs $(RESULTS)/3_3_place_gp.odb -- \
+		$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(STAMPS)/place.sha: $(STAMPS)/global_place.sha FORCE
+	@$(STAGE) --name place --stamp $@ --inputs $(DETAIL_PLACE_INPUTS) --outputs $(RESULTS)/3_place.odb -- \
+		$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+FORCE:
+
+# Checks
+# check-flow fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or a supply
+# that does not reach the grid.
+CHECK_ODB ?= $(RESULTS)/3_3_place_gp.odb
+CHECK_LEGAL ?= 0
+CHECK_DEF = $(BUILD)/checked.def
+
+check-flow:
+	@for mode in flow func shift; do \
+		echo "check-flow: $$mode constraints on $(CHECK_ODB)"; \
+		RDOQ_MODE=$$mode RDOQ_ODB=$(abspath $(CHECK_ODB)) RDOQ_DEF=$(abspath $(CHECK_DEF)) RDOQ_LEGAL=$(CHECK_LEGAL) \
+			$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_flow.tcl RUN_LOG_NAME_STEM=check_$$mode > /dev/null || \
+			{ echo "check-flow: FAILED, openroad stopped, see $(LOGS)/check_$$mode.log"; exit 1; }; \
+		$(PYTHON) flow/check_log.py $(LOGS)/check_$$mode.log || exit 1; \
+	done
+
+check-floorplan:
+	$(PYTHON) flow/check_floorplan.py --def $(CHECK_DEF) --config flow/config.mk --outline $(OUTLINE_MK) \
+		--logs $(LOGS)
+
+# Run the floorplan check on a known-bad layout, which it must reject
+check-floorplan-bad:
+	@echo "check-floorplan-bad: tests/cases/floorplan_bad.def must be rejected"
+	@if $(PYTHON) flow/check_floorplan.py --def tests/cases/floorplan_bad.def --config flow/config.mk \
+		--utilization 54.0; then \
+		echo "check-floorplan-bad: FAILED, the bad layout passed"; exit 1; \
+	else echo "check-floorplan-bad: rejected as it must be"; fi
+
+# Run the log check on a log with findings, which it must reject
+check-log-bad:
+	@echo "check-log-bad: tests/cases/check_flow_bad.log must be rejected"
+	@if $(PYTHON) flow/check_log.py tests/cases/check_flow_bad.log; then \
+		echo "check-log-bad: FAILED, the bad log passed"; exit 1; \
+	else echo "check-log-bad: rejected as it must be"; fi
+
+ci-place: global_place
+
+SIGNOFF_EARLY_OUT = build/signoff/rdoq.early
+
+ci:
+	@echo "== ci: sign-off lock, design, bench, mutants"
+	signoff run signoff/rdoq.toml --only lock,design,bench,mutants -j $(NUM_CORES)
+	@echo "== ci: model cases"
+	$(MAKE) cases-check
+	$(MAKE) model-test
+	@echo "== ci: flow through global placement"
+	$(MAKE) ci-place NUM_CORES=$(NUM_CORES)
+	@echo "== ci: flow checks on the placed database"
+	$(MAKE) check-flow NUM_CORES=$(NUM_CORES)
+	@echo "== ci: early sign-off on the placed database"
+	signoff run signoff/rdoq.toml --early $(RESULTS)/3_3_place_gp.odb --out $(SIGNOFF_EARLY_OUT) -j $(NUM_CORES)
+	@echo "== ci: floorplan and scan targets"
+	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan-bad
+	$(MAKE) check-log-bad
+	@echo "== ci: passed"
+
+clean-flow:
+	rm -rf $(BUILD)
+
+# Model and cases
+cases-check:
+	$(PYTHON) model/make_cases.py --check
+
+model-test:
+	$(PYTHON) model/test_model.py

@@ -1,0 +1,110 @@
+Floorplan
+=========
+
+The block is a flat ASAP7 macro with six stores (``fakeram7_64x256``) in two columns, two rate-table register files
+(``fakeregfile_128x64``) at the center, and the chain buses crossing the full height between the columns. The flow
+finds every object by query, so the scripts in ``flow/`` hold no instance coordinates.
+
+Outline
+-------
+
+``flow/outline.py`` sizes the core after the first synthesis. It reads the Yosys area report, prices every
+``DFFHQN`` at the ``SDFH`` of the same drive (the netlist after the scan swap), adds the macros' LEF areas, and
+divides by the starting utilization of 54%. The core is 1.5 times as wide as it is tall, its height is rounded to
+the 0.27 um row and its width to the 0.054 um site. The die adds a margin of 1.08 um on each side for the pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Macro area (6 stores, 2 register files)
+     - 9,898 um2
+   * - Standard cells, planned (estimate)
+     - about 8,700 um2
+   * - Core at 54% (estimate)
+     - about 227 x 151 um
+   * - Column of three stores
+     - 3 x 46.8 = 140.4 um, so the core must be at least 142 um tall
+
+The script stops when the core is shorter than a column of three stores. You can see the figures it used in the
+floorplan stage's log.
+
+Macros
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region, west to east
+     - Contents
+   * - West strip, 15 um
+     - west pins, register port, synchronizers, md registers
+   * - West column
+     - S0 (south), S1, S2 (north), mirrored (MY) so that the pins face east
+   * - Central band
+     - chain relays along both edges, RT0 and RT1 back to back at the center with their pins facing out
+   * - East column
+     - S3 (south), S4, S5 (north), R0 with the pins facing west, flush with the east edge
+
+The outer stores of each column are flush with the south and north core edges and the middle store is centered.
+At the planned height the gaps between stacked stores are about 5 um. Rows in a gap under 14 um get no tap, so
+``flow/floorplan.tcl`` covers each such gap with a placement blockage. Rows are cut 2 um around every macro
+(``MACRO_ROWS_HALO_X`` and ``MACRO_ROWS_HALO_Y``).
+
+Pins
+----
+
+Every chained bit has its pin on M5 at the same x on the north and south edges: ``job_s_*[i]`` below
+``job_n_*[i]`` and ``lvl_s_*[i]`` below ``lvl_n_*[i]``. Pins stand four M5 tracks (0.192 um) apart. The M5 supply
+straps repeat every 28 pin slots, and two slots of each period stay empty under the VDD and VSS straps, so every
+chained pin keeps a free M5 track into the core. The 430 pins then take 462 slots, a band of 88.5 um centered
+on the die.
+
+The west edge holds ``clk`` at its middle, the mode-decision and reset pins on either side of it, the register
+port to the north and the scan pins to the south. West pins alternate between M4 and M6 at 0.384 um, and a pin that
+would lie on an M6 strap moves to M4.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width, pitch (um)
+   * - M1, M2
+     - rails and followpins
+     - 0.018, 0.54
+   * - M5
+     - vertical straps, also across the macros' M4 supply pins
+     - 0.12, 5.376
+   * - M6
+     - horizontal straps
+     - 0.288, 5.4
+   * - M7
+     - vertical straps, the block's supply pins
+     - 0.544, 10.8
+
+The M6 to M7 vias use a cut pitch of 0.34 x 0.08 um, because the default via array breaks the V6 spacing rule.
+Nothing of the block is drawn on M8 or M9, and signal routing stops at M7.
+
+Scan
+----
+
+``flow/scan_swap.tcl`` replaces every ``DFFHQN`` with the ``SDFH`` of the same drive after the floorplan and ties
+each SE pin to ``scan_en``. ``flow/scan_stitch.tcl`` stitches eight chains after global placement: chains 0 to 6
+take the ``clk`` flops in seven bands by height, and chain 7 takes the ``reg_clk`` flops. Within a chain the flops
+are ordered in rows about 3 um tall, east along one row and west along the next, so that each chain starts and ends
+near the west edge. A synchronizer's first stage never ends a chain. ``SDFH`` has only QN, so the data inverts at
+every stage. ``build/rdoq/results/asap7/rdoq/base/scan_chains.txt`` lists each chain in shift order.
+
+Checks
+------
+
+``make check-flow`` reads the placed database with each mode's constraints and fails on a ``check_setup`` finding,
+a constraint that matches nothing, a macro outside the core or overlapping another, a placement that does not
+legalize, or a supply net that ``check_power_grid`` rejects. ``make check-floorplan`` holds the placed design to
+the starting utilization, the macro columns and orientations, the gap blockages and halos, the pin sides and
+chained pairs, the routing layers and the eight chains.
