@@ -242,8 +242,8 @@ It closes a store when no further job is ready or when the next job does not fit
 spread small jobs over the four slots. At most 64 jobs are held at once, counted from the header until the job is
 dropped, its last level beat is sent, or it is emitted after an abort.
 
-A slot claims the oldest loaded store while it starts the last job of its running store, so that the first job of
-the next store can be fetched ahead. A slot with no loaded store to take waits, and each step that it loses while a
+A slot claims the oldest loaded store when it starts the last subblock of the last job of its running store, so
+that the first job of the next store can be fetched ahead without keeping the store from an idle slot. A slot with no loaded store to take waits, and each step that it loses while a
 store is loading is counted in ``WAIT_COUNT``.
 
 Each slot has its own prefetch table. The next job's table is read from RT0 and RT1 (five words) into it during the

@@ -247,6 +247,7 @@ module rdoq_sched #(
   assign loaded_head  = loaded_fifo[loaded_read];
   assign finish_valid = res_valid && (res_record == store_last[res_store]);
   assign finish_store = res_store;
+  assign store_freed  = |free_ready;
 
   // move stores between states
   always_ff @(posedge clk) begin
@@ -256,7 +257,6 @@ module rdoq_sched #(
       end
       loaded_read  <= 3'd0;
       loaded_write <= 3'd0;
-      store_freed  <= 1'b0;
     end else begin
       if (open_valid) begin
         store_state[open_store] <= LOADING;
@@ -278,7 +278,6 @@ module rdoq_sched #(
       if (|free_ready) begin
         store_state[free_store] <= EMPTY;
       end
-      store_freed <= |free_ready;
     end
   end
 
@@ -311,7 +310,10 @@ module rdoq_sched #(
 
     want_next    = !next_valid[decide] && (!busy[decide] || job_started[decide]);
     lookup_same  = want_next && busy[decide] && !job_last[decide];
-    lookup_claim = want_next && (!busy[decide] || job_last[decide]) && loaded_any;
+
+    // Claim the next store only in the last subblock of the last job, because an earlier claim holds a loaded store
+    // away from an idle slot for a whole job. One subblock still leaves time for the table prefetch and first read.
+    lookup_claim = want_next && (!busy[decide] || (job_last[decide] && sb_last)) && loaded_any;
     claim        = lookup_claim;
     lookup_record = lookup_same ? job_next[decide] : store_first[loaded_head];
     lookup_store  = lookup_same ? job_store[decide] : loaded_head;

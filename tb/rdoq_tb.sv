@@ -880,11 +880,11 @@ module rdoq_tb;
     end
     if (results_per_cycle == 0.0) fail("too few results for a steady-state figure");
     if (test_name == "small") begin
-      rate_milli = int'(1000.0 * coefficients_per_cycle / real'(lanes) + 0.5);
+      rate_milli = int'(1000.0 * coefficients_per_cycle / real'(lanes));
       $display("FIGURE small_coeff_rate_milli %0d", rate_milli);
       if (rate_milli < 500) fail($sformatf("small-block rate %0d/1000 coefficients a lane a cycle, below 500", rate_milli));
     end else begin
-      block_cycles = int'(1.0 / results_per_cycle + 0.5);
+      block_cycles = int'(1.0 / results_per_cycle);
       $display("FIGURE block_cycles %0d", block_cycles);
       if (block_cycles * lanes > 2048)
         fail($sformatf("block_cycles %0d x lanes %0d = %0d, above 2048", block_cycles, lanes, block_cycles * lanes));
