@@ -370,14 +370,16 @@ def errors(lanes):
         run.close()
     run.overrun(4, 4, 4, "overrun, no store")
 
-    # 64 jobs held. The first store's first job is the first result, and its late answer holds every
-    # later one, so no job is freed before the last header.
+    # 64 jobs held. Jobs 9 to 13 get no residual beat, so each is aborted by the next header while ten or
+    # more jobs are held, and the aborts wait together. The abort of job 9 is the first result, and its
+    # late answer holds every later one, so no job is freed before the last header.
     run.per_store = 16
     for number in range(64):
         table = random_table(rng) if number % 16 == 0 else None
         slot = 10 + number // 16
-        run.job(4, 4, slot, words(tables[0], 1), table, decision=DROP, delay=1000 if number == 0 else 0,
-                flags=FLAG_DRAIN if number == 0 else 0)
+        cut = 9 <= number <= 13
+        run.job(4, 4, slot, words(tables[0], 1), table, decision=DROP, delay=1000 if number in (0, 9) else 0,
+                flags=FLAG_DRAIN if number == 0 else 0, sent=() if cut else None)
     run.close()
     run.overrun(4, 4, 10, "overrun, jobs held")
 
@@ -416,6 +418,20 @@ def reset(lanes):
     run.slot = 1
     traffic(6)
     run.beat(TABLE, 30, 0, 0)
+
+    # short rst_n pulses while the four slots decide small jobs
+    run.per_store = 8
+    for low in (2, 3, 4, 2, 3):
+        tables = [random_table(rng) for _ in range(2)]
+        for number in range(40):
+            words = residual_words(rng, tables[number % 2], 1, 0.6, 2)
+            run.job(4, 4, number % 2, words, tables[number % 2] if number < 2 else None,
+                    decision=EMIT if rng.random() < 0.2 else DROP, delay=rng.randint(0, 10))
+
+        # Idle before the pulse so that every slot is mid-store and some last step is in flight.
+        run.beat(TABLE, 23, 0, rng.getrandbits(128), gap=rng.randint(120, 240))
+        run.job(4, 4, 0, residual_words(rng, tables[0], 1, 0.6, 2), gap=low, flags=FLAG_RESET)
+    run.per_store = 10
 
     # traffic cut by a reset with a header at the 8th edge
     run.job(16, 16, run.next_slot(), [0], random_table(rng), sent=range(7))

@@ -840,6 +840,16 @@ module rdoq_tb;
              beat_count, result_count, level_count, inst_id, meta[9][3:0]);
   endtask
 
+  // decision steps of one subblock: each anti-diagonal in parts of LANES, then the zeroing step
+  function automatic int subblock_steps(input int lane_count);
+    int lengths [7];
+    int steps;
+    lengths = '{1, 2, 3, 4, 3, 2, 1};
+    steps = 1;
+    foreach (lengths[d]) steps += (lengths[d] + lane_count - 1) / lane_count;
+    return steps;
+  endfunction
+
   // steady-state figures
   // A slot owns the cycles t mod 4 and sends its result at a fixed point of its last step, so the results are
   // grouped by cycle mod 4. Between two results of one slot lie whole jobs only, which keeps partial jobs at the
@@ -888,6 +898,20 @@ module rdoq_tb;
       $display("FIGURE block_cycles %0d", block_cycles);
       if (block_cycles * lanes > 2048)
         fail($sformatf("block_cycles %0d x lanes %0d = %0d, above 2048", block_cycles, lanes, block_cycles * lanes));
+    end
+
+    // Each store of the workload is loaded long before a slot needs it, so no slot may lose a step.
+    if (test_name == "workload") begin
+      foreach (count[phase]) begin
+        longint ideal;
+        if (count[phase] < 2) fail($sformatf("cycle phase %0d has %0d results, too few to time", phase, count[phase]));
+        ideal = coefficients[phase] / 16 * longint'(subblock_steps(lanes)) * 4;
+        if (last[phase] - first[phase] != ideal)
+          fail($sformatf("cycle phase %0d took %0d cycles for %0d subblocks, %0d without a lost step", phase,
+                         last[phase] - first[phase], coefficients[phase] / 16, ideal));
+      end
+      $display("[%0t] %s: every slot took %0d cycles a subblock, none lost a step", $realtime, test_name,
+               4 * subblock_steps(lanes));
     end
   endtask
 
