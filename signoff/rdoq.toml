@@ -38,3 +38,52 @@ reason = "scan flip-flops are swapped in after the floorplan and chains are stit
 
 [power]
 workload = "test=workload"
+
+# Instance number, static at the chip, timed like the mode-decision inputs
+[[timing.port]]
+name = "inst_id*"
+modes = ["func"]
+input_ns = [0.0, 0.547]
+driver = "BUFx4_ASAP7_75t_R"
+
+# Clocks, resets and scan pins on the west edge
+[[timing.port]]
+name = "*clk"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "*rst_n"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.42]
+output_ns = [0.0, 0.42]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# Shift mode: every data port with 2 ns outside at 5 ns
+[[timing.port]]
+name = "job_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "lvl_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
