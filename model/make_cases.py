@@ -90,12 +90,12 @@ class Run:
         self.beats.append((gap, flags, beat_tag, data))
         return outcome
 
-    def table(self, slot, table, broadcast=False, gap=0):
+    def table(self, slot, table, broadcast=False, gap=0, flags=0):
         rt0, rt1 = table
         for index in range(5):
             garbage = self.rng.getrandbits(128) << 128 if self.reserved else 0
             self.beat(TABLE, slot, index, rt0[index] | rt1[index] << 64 | garbage, gap if index == 0 else 0,
-                      instance=BROADCAST if broadcast else None)
+                      flags if index == 0 else 0, instance=BROADCAST if broadcast else None)
 
     def next_id(self):
         self.job_id = (self.job_id + 1) % 256
@@ -332,6 +332,20 @@ def decide(lanes):
         run.job(width, height, run.next_slot(), words, table, decision=decision, delay=delay)
         if rng.random() < 0.5:
             run.close(gap=rng.randint(0, 10))
+
+    # Close one-job stores to idle slots in bursts of four, three and four cycles apart. The slots claim them
+    # faster than the table fetches of their jobs, so two slots start a job before its table fetch has begun.
+    # Which two depends on the cycle mod 4, so the bursts start 301 cycles apart to take each phase once.
+    # Every job has a table of its own, so a missing or wrong table shows in its cost.
+    run.close()
+    tables = [random_table(rng) for _ in range(16)]
+    slots = [run.next_slot() for _ in tables]
+    for number, (slot, table) in enumerate(zip(slots, tables)):
+        run.table(slot, table, flags=FLAG_DRAIN if number == 0 else 0)
+    for number, (slot, table) in enumerate(zip(slots, tables)):
+        gap = (0, 1, 0, 1)[number % 4] if number % 4 else (287 if number else 0)
+        run.job(4, 4, slot, residual_words(rng, table, 1, 0.8, 3), decision=rng.choice((EMIT, DROP)), gap=gap)
+        run.close()
     return run
 
 
