@@ -34,7 +34,7 @@ STAGE = $(PYTHON) flow/stage.py
 SYNTH_INPUTS = $(RTL_FILES) flow/config.mk flow/rdoq.flow.sdc constraints/rdoq.func.sdc
 FLOORPLAN_INPUTS = $(STAMPS)/synth.sha flow/outline.py flow/setup.tcl flow/pins.tcl flow/floorplan.tcl \
 	flow/scan_swap.tcl flow/pdn.tcl
-GLOBAL_PLACE_INPUTS = $(STAMPS)/floorplan.sha flow/setup.tcl flow/scan_stitch.tcl
+GLOBAL_PLACE_INPUTS = $(STAMPS)/floorplan.sha flow/setup.tcl flow/scan_stitch.tcl flow/scan_enable.tcl
 DETAIL_PLACE_INPUTS = $(STAMPS)/global_place.sha
 
 .PHONY: synth floorplan global_place place ci-place check-flow check-floorplan check-floorplan-bad check-log-bad ci cases-check model-test \

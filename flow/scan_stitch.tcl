@@ -177,3 +177,6 @@ foreach chain $chains clock $chain_clocks index {0 1 2 3 4 5 6 7} {
   utl::info FLW 936 "scan stitch: chain $index on $clock, [llength $chain] flops"
 }
 close $report
+
+# Buffer the scan enable by location
+source $::env(RDOQ_ROOT)/flow/scan_enable.tcl
