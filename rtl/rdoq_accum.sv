@@ -62,10 +62,13 @@ module rdoq_accum (
     sb_cost_d6 <= zero_d5 ? zeroed_cost_d5 : coded_cost_d5;
   end
 
-  // D6: add the subblock
-  logic [24:0] rate_sum_d7;
-  logic [32:0] dist_sum_d7;
-  logic [32:0] cost_sum_d7;
+  // D6: add the low halves of the subblock, and the high halves for both carries from the low ones
+  logic [12:0] rate_low_d7;
+  logic [16:0] dist_low_d7;
+  logic [16:0] cost_low_d7;
+  logic [12:0] rate_high_d7 [2];
+  logic [16:0] dist_high_d7 [2];
+  logic [16:0] cost_high_d7 [2];
 
   clock_gate u_add_gate (
     .clk      (clk),
@@ -75,12 +78,25 @@ module rdoq_accum (
   );
 
   always_ff @(posedge add_clk) begin
-    rate_sum_d7 <= {1'b0, block_rate_d6} + {2'b0, sb_rate_d6};
-    dist_sum_d7 <= {1'b0, block_dist_d6} + {5'b0, sb_dist_d6};
-    cost_sum_d7 <= {1'b0, block_cost_d6} + {3'b0, sb_cost_d6};
+    rate_low_d7 <= {1'b0, block_rate_d6[11:0]} + {1'b0, sb_rate_d6[11:0]};
+    dist_low_d7 <= {1'b0, block_dist_d6[15:0]} + {1'b0, sb_dist_d6[15:0]};
+    cost_low_d7 <= {1'b0, block_cost_d6[15:0]} + {1'b0, sb_cost_d6[15:0]};
+    for (int c = 0; c < 2; c++) begin
+      rate_high_d7[c] <= {1'b0, block_rate_d6[23:12]} + {2'b0, sb_rate_d6[22:12]} + 13'(c);
+      dist_high_d7[c] <= {1'b0, block_dist_d6[31:16]} + {5'b0, sb_dist_d6[27:16]} + 17'(c);
+      cost_high_d7[c] <= {1'b0, block_cost_d6[31:16]} + {3'b0, sb_cost_d6[29:16]} + 17'(c);
+    end
   end
 
-  // D7: saturate
+  // D7: take the high half of the low carry and saturate
+  logic [24:0] rate_sum_d7;
+  logic [32:0] dist_sum_d7;
+  logic [32:0] cost_sum_d7;
+
+  assign rate_sum_d7 = {rate_high_d7[rate_low_d7[12]], rate_low_d7[11:0]};
+  assign dist_sum_d7 = {dist_high_d7[dist_low_d7[16]], dist_low_d7[15:0]};
+  assign cost_sum_d7 = {cost_high_d7[cost_low_d7[16]], cost_low_d7[15:0]};
+
   logic [23:0] next_rate;
   logic [31:0] next_dist;
   logic [31:0] next_cost;

@@ -42,8 +42,8 @@ module rdoq_decision #(
 );
 
   // Issue to write-back and issue to result, in cycles
-  localparam int WRITE_BACK_LATENCY = 15;
-  localparam int RESULT_LATENCY = 16;
+  localparam int WRITE_BACK_LATENCY = 17;
+  localparam int RESULT_LATENCY = 18;
 
   // Stages counted from the issue cycle
   localparam int D4 = WRITE_BACK_LATENCY - 3;
@@ -125,12 +125,21 @@ module rdoq_decision #(
   // Steps of a slot come only in its own cycles
   assert property (@(posedge clk) reset || !step_valid || step_slot == phase);
 
-  // One-hot slot of the step entering D0, the cycle ahead of D1
-  logic [3:0] slot_select_d0;
+  // One-hot slot of the step that loads the step register, two cycles ahead of D1
+  logic [3:0] slot_select_load;
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++) begin
-      slot_select_d0[i] <= stage[D1 - 2].slot == 2'(i);
+      slot_select_load[i] <= stage[D1 - 3].slot == 2'(i);
+    end
+  end
+
+  // One-hot slot of the step entering D3
+  logic [3:0] slot_select_d3;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 4; i++) begin
+      slot_select_d3[i] <= stage[D3 - 1].slot == 2'(i);
     end
   end
 
@@ -160,16 +169,20 @@ module rdoq_decision #(
 
   // Rate tables
   logic [15:0]  inv_s0;
+  logic [17:0]  inv_triple_s0;
   logic [4:0]   qshift_s0;
   logic [11:0]  step_s0;
   logic [4:0]   dshift_s0;
-  logic [69:0]  flag_sum_s6;
-  logic [11:0]  bypass_zero_s6;
-  logic [11:0]  bypass_sign_s6;
+  logic [69:0]  flag_sum_s8;
+  logic [11:0]  bypass_sign_s8;
+  logic [271:0] golomb_cost_s9;
   logic [1:0]   coded_count_s5;
   logic [95:0]  flag_cost;
-  logic [299:0] cost0;
-  logic [299:0] cost1;
+  logic [35:0]  sig_zero_cost;
+  logic [155:0] sig_sign_cost;
+  logic [35:0]  gt1_zero_cost;
+  logic [77:0]  gt1_par_cost;
+  logic [11:0]  bypass_cost;
 
   rdoq_rate_table u_rate_table (
     .clk               (clk),
@@ -184,30 +197,42 @@ module rdoq_decision #(
     .param_slot        (step_slot),
     .param_prefetch    (step_job_start),
     .inv               (inv_s0),
+    .inv_triple        (inv_triple_s0),
     .qshift            (qshift_s0),
     .step              (step_s0),
     .dshift            (dshift_s0),
-    .flag_valid        (valid[4] && !stage[4].zero),
-    .flag_slot         (stage[4].slot),
-    .sum_valid         (valid[5] && !stage[5].zero),
-    .flag_sum          (flag_sum_s6),
-    .bypass_slot       (stage[6].slot),
-    .bypass_zero       (bypass_zero_s6),
-    .bypass_sign       (bypass_sign_s6),
+    .flag_valid        (valid[5] && !stage[5].zero),
+    .flag_slot         (stage[5].slot),
+    .pair_valid        (valid[6] && !stage[6].zero),
+    .sum_valid         (valid[7] && !stage[7].zero),
+    .flag_sum          (flag_sum_s8),
+    .remainder_valid   (valid[6] && !stage[6].zero),
+    .remainder_slot    (stage[6].slot),
+    .multiple_valid    (valid[7] && !stage[7].zero),
+    .bypass_valid      (valid[7] && !stage[7].zero),
+    .bypass_slot       (stage[7].slot),
+    .bypass_sign       (bypass_sign_s8),
+    .golomb_valid      (valid[8] && !stage[8].zero),
+    .golomb_cost       (golomb_cost_s9),
     .subblock_valid    (valid[5] && stage[5].zero),
     .subblock_slot     (stage[5].slot),
     .coded_count       (coded_count_s5),
     .subblock_cost     (flag_cost),
-    .load_valid        (valid[D1 - 1]),
-    .load_select       (slot_select_d0),
-    .cost0             (cost0),
-    .cost1             (cost1)
+    .load_valid        (valid[D1 - 2]),
+    .load_select       (slot_select_load),
+    .load_first        (stage[D1 - 2].scan0),
+    .hold_valid        (valid[D1 - 1]),
+    .sig_zero_cost     (sig_zero_cost),
+    .sig_sign_cost     (sig_sign_cost),
+    .gt1_zero_cost     (gt1_zero_cost),
+    .gt1_par_cost      (gt1_par_cost),
+    .bypass_cost       (bypass_cost)
   );
 
   // Quantizer parameters travel with the step
   logic [4:0]  qshift_q [1:3];
   logic [11:0] step_q [1:4];
-  logic [4:0]  dshift_q [1:9];
+  logic [4:0]  dshift_q [1:10];
 
   always_ff @(posedge clk) begin
     qshift_q[1] <= qshift_s0;
@@ -219,15 +244,25 @@ module rdoq_decision #(
     for (int j = 2; j <= 4; j++) begin
       step_q[j] <= step_q[j - 1];
     end
-    for (int j = 2; j <= 9; j++) begin
+    for (int j = 2; j <= 10; j++) begin
       dshift_q[j] <= dshift_q[j - 1];
     end
   end
 
   // Neighbor state
-  logic [16*LANES-1:0] left_level_d1;
-  logic [16*LANES-1:0] above_level_d1;
-  logic [16*LANES-1:0] level_d4;
+  logic [2*LANES-1:0]  left_flags_d1;
+  logic [2*LANES-1:0]  above_flags_d1;
+  logic [4*LANES-1:0]  left_order_d1;
+  logic [4*LANES-1:0]  above_order_d1;
+  logic [15*LANES-1:0] lo_s10;
+  logic [15*LANES-1:0] hi_s10;
+  logic [15*LANES-1:0] lo_d3;
+  logic [15*LANES-1:0] hi_d3;
+  logic [LANES-1:0]    sign_d3;
+  logic [LANES-1:0]    chosen_zero_d4;
+  logic [LANES-1:0]    chosen_zero_d5;
+  logic [LANES-1:0]    chosen_hi_d5;
+  logic [16*LANES-1:0] level_d5;
   logic                zero_d4;
   logic [255:0]        block_levels_d6;
 
@@ -236,13 +271,19 @@ module rdoq_decision #(
   ) u_nbr (
     .clk              (clk),
     .scan_en          (scan_en),
-    .slot_early       (stage[5].slot),
-    .sx_early         (stage[5].sx),
-    .sy_early         (stage[5].sy),
-    .coded_count_early(coded_count_s5),
-    .slot_r6          (stage[D1 - 3].slot),
-    .sx_r6            (stage[D1 - 3].sx),
-    .sy_r6            (stage[D1 - 3].sy),
+    .slot_s4          (stage[4].slot),
+    .sx_s4            (stage[4].sx),
+    .sy_s4            (stage[4].sy),
+    .coded_count_s5   (coded_count_s5),
+    .slot_r5          (stage[D1 - 4].slot),
+    .sx_r5            (stage[D1 - 4].sx),
+    .sy_r5            (stage[D1 - 4].sy),
+    .diag_r6          (stage[D1 - 3].diag),
+    .part_r6          (stage[D1 - 3].part),
+    .valid_d2         (valid[D3 - 1]),
+    .zero_step_d2     (stage[D3 - 1].zero),
+    .diag_d2          (stage[D3 - 1].diag),
+    .part_d2          (stage[D3 - 1].part),
     .diag_r7          (stage[D1 - 2].diag),
     .part_r7          (stage[D1 - 2].part),
     .sx_r7            (stage[D1 - 2].sx),
@@ -253,17 +294,28 @@ module rdoq_decision #(
     .part_d3          (stage[D3].part),
     .sx_d3            (stage[D3].sx),
     .sy_d3            (stage[D3].sy),
-    .left_level_d1    (left_level_d1),
-    .above_level_d1   (above_level_d1),
+    .lo_d3            (lo_d3),
+    .hi_d3            (hi_d3),
+    .sign_d3          (sign_d3),
+    .lo_ahead         (lo_s10),
+    .hi_ahead         (hi_s10),
+    .left_flags_d1    (left_flags_d1),
+    .above_flags_d1   (above_flags_d1),
+    .left_order_d1    (left_order_d1),
+    .above_order_d1   (above_order_d1),
     .valid_d4         (valid[D4]),
     .zero_step_d4     (stage[D4].zero),
     .slot_d4          (stage[D4].slot),
-    .diag_d4          (stage[D4].diag),
-    .part_d4          (stage[D4].part),
     .sx_d4            (stage[D4].sx),
     .sy_d4            (stage[D4].sy),
-    .level_d4         (level_d4),
+    .chosen_zero_d4   (chosen_zero_d4),
+    .chosen_zero_d5   (chosen_zero_d5),
+    .chosen_hi_d5     (chosen_hi_d5),
     .zero_d4          (zero_d4),
+    .write_d4         (valid[D4] && !stage[D4].zero),
+    .diag_d4          (stage[D4].diag),
+    .part_d4          (stage[D4].part),
+    .level_d5         (level_d5),
     .valid_d5         (valid[D5] && stage[D5].zero),
     .slot_select_d5   (slot_select_d5),
     .zero_d6          (zero_d6),
@@ -277,24 +329,24 @@ module rdoq_decision #(
   logic [18*LANES-1:0] rate_d5;
   logic [25*LANES-1:0] cost_d5;
   logic [24*LANES-1:0] dist_zero_d5;
-  logic [4*LANES-1:0]  bins_d5;
   logic [LANES-1:0]    nonzero_d5;
 
   for (genvar k = 0; k < LANES; k++) begin : g_lane
-    logic [9:0]  active;
-    logic        sign_s9;
-    logic [14:0] lo_s9;
-    logic [14:0] hi_s9;
-    logic [3:0]  flags_s10;
-    logic [71:0] tail8_s10;
-    logic [67:0] tail4_s10;
-    logic [11:0] extra_s10;
-    logic [35:0] bypass_s10;
-    logic [23:0] dist_zero_s11;
-    logic [23:0] dist_lo_s11;
-    logic [23:0] dist_hi_s11;
+    logic [11:0] active;
+    logic        sign_s11;
+    logic [14:0] lo_s11;
+    logic [14:0] hi_s11;
+    logic        lo_zero_s11;
+    logic [3:0]  flags_s11;
+    logic [71:0] tail8_s11;
+    logic [67:0] tail4_s11;
+    logic [11:0] extra_s11;
+    logic [35:0] bypass_s11;
+    logic [23:0] dist_zero_s13;
+    logic [23:0] dist_lo_s13;
+    logic [23:0] dist_hi_s13;
 
-    for (genvar j = 0; j < 10; j++) begin : g_active
+    for (genvar j = 0; j < 12; j++) begin : g_active
       assign active[j] = valid[j] && stage[j].lanes[k];
     end
 
@@ -309,51 +361,66 @@ module rdoq_decision #(
       .step_part     (step_part),
       .step_residual (step_residual),
       .inv_s0        (inv_s0),
+      .inv_triple_s0 (inv_triple_s0),
       .qshift_s3     (qshift_q[3]),
       .step_s4       (step_q[4]),
-      .flag_sum_s6   (flag_sum_s6),
-      .bypass_zero_s6(bypass_zero_s6),
-      .bypass_sign_s6(bypass_sign_s6),
-      .dshift_s9     (dshift_q[9]),
-      .sign_s9       (sign_s9),
-      .lo_s9         (lo_s9),
-      .hi_s9         (hi_s9),
-      .flags_s10     (flags_s10),
-      .tail8_s10     (tail8_s10),
-      .tail4_s10     (tail4_s10),
-      .extra_s10     (extra_s10),
-      .bypass_s10    (bypass_s10),
-      .dist_zero_s11 (dist_zero_s11),
-      .dist_lo_s11   (dist_lo_s11),
-      .dist_hi_s11   (dist_hi_s11)
+      .flag_sum_s8   (flag_sum_s8),
+      .bypass_sign_s8(bypass_sign_s8),
+      .golomb_cost_s9(golomb_cost_s9),
+      .dshift_s10    (dshift_q[10]),
+      .lo_s10        (lo_s10[15 * k +: 15]),
+      .hi_s10        (hi_s10[15 * k +: 15]),
+      .sign_s11      (sign_s11),
+      .lo_s11        (lo_s11),
+      .hi_s11        (hi_s11),
+      .lo_zero_s11   (lo_zero_s11),
+      .flags_s11     (flags_s11),
+      .tail8_s11     (tail8_s11),
+      .tail4_s11     (tail4_s11),
+      .extra_s11     (extra_s11),
+      .bypass_s11    (bypass_s11),
+      .dist_zero_s13 (dist_zero_s13),
+      .dist_lo_s13   (dist_lo_s13),
+      .dist_hi_s13   (dist_hi_s13)
     );
 
     rdoq_lane u_lane (
       .clk         (clk),
-      .left_level  (left_level_d1[16 * k +: 16]),
-      .above_level (above_level_d1[16 * k +: 16]),
-      .first_d1    (stage[D1].scan0),
+      .left_flags  (left_flags_d1[2 * k +: 2]),
+      .above_flags (above_flags_d1[2 * k +: 2]),
+      .left_order  (left_order_d1[4 * k +: 4]),
+      .above_order (above_order_d1[4 * k +: 4]),
       .coded_d1    (coded_d1[k]),
       .coded8_d1   (coded8_d1[k]),
-      .sign_d1     (sign_s9),
-      .lo_d1       (lo_s9),
-      .hi_d1       (hi_s9),
-      .cost0       (cost0),
-      .cost1       (cost1),
-      .flags_d2    (flags_s10),
-      .tail8_d2    (tail8_s10),
-      .tail4_d2    (tail4_s10),
-      .extra_d2    (extra_s10),
-      .bypass_d2   (bypass_s10),
-      .dist_zero_d3(dist_zero_s11),
-      .dist_lo_d3  (dist_lo_s11),
-      .dist_hi_d3  (dist_hi_s11),
-      .level_d4    (level_d4[16 * k +: 16]),
+      .sign_d1     (sign_s11),
+      .lo_d1       (lo_s11),
+      .hi_d1       (hi_s11),
+      .lo_zero_d1  (lo_zero_s11),
+      .flags_d1    (flags_s11),
+      .tail8_d1    (tail8_s11),
+      .tail4_d1    (tail4_s11),
+      .extra_d1    (extra_s11),
+      .bypass_d1   (bypass_s11),
+      .sig_zero_cost(sig_zero_cost),
+      .sig_sign_cost(sig_sign_cost),
+      .gt1_zero_cost(gt1_zero_cost),
+      .gt1_par_cost(gt1_par_cost),
+      .bypass_cost (bypass_cost),
+      .dist_zero_d3(dist_zero_s13),
+      .dist_lo_d3  (dist_lo_s13),
+      .dist_hi_d3  (dist_hi_s13),
+      .active_d4   (valid[D4] && stage[D4].lanes[k]),
+      .lo_d3       (lo_d3[15 * k +: 15]),
+      .hi_d3       (hi_d3[15 * k +: 15]),
+      .sign_d3     (sign_d3[k]),
+      .chosen_zero_d4(chosen_zero_d4[k]),
+      .chosen_zero_d5(chosen_zero_d5[k]),
+      .chosen_hi_d5(chosen_hi_d5[k]),
       .bins_d4     (bins_d4[4 * k +: 4]),
+      .level_d5    (level_d5[16 * k +: 16]),
       .rate_d5     (rate_d5[18 * k +: 18]),
       .cost_d5     (cost_d5[25 * k +: 25]),
       .dist_zero_d5(dist_zero_d5[24 * k +: 24]),
-      .bins_d5     (bins_d5[4 * k +: 4]),
       .nonzero_d5  (nonzero_d5[k])
     );
   end
@@ -368,29 +435,28 @@ module rdoq_decision #(
     .scan_en      (scan_en),
     .valid_d1     (valid[D1]),
     .job_start_d1 (stage[D1].job_start),
+    .sb_first_d1  (stage[D1].sb_first),
     .log2w_d1     (stage[D1].log2w),
     .log2h_d1     (stage[D1].log2h),
     .coded_d1     (coded_d1),
     .coded8_d1    (coded8_d1),
     .flag_cost    (flag_cost),
-    .fold_d5      (valid[D1] && stage[D1].zero),
-    .fold_slot_d5 (stage[D1].slot),
-    .slot_d3      (stage[D3].slot),
+    .fold_d4      (valid[D1 - 1] && stage[D1 - 1].zero),
+    .fold_slot_d4 (stage[D1 - 1].slot),
+    .slot_select_d3(slot_select_d3),
     .valid_d4     (valid[D4]),
     .zero_step_d4 (stage[D4].zero),
     .lanes_d4     (stage[D4].lanes),
+    .slot_d4      (stage[D4].slot),
+    .sb_first_d4  (stage[D4].sb_first),
     .bins_d4      (bins_d4),
     .zero_d4      (zero_d4),
-    .valid_d5     (valid[D5]),
-    .lanes_d5     (stage[D5].lanes),
     .rate_d5      (rate_d5),
     .cost_d5      (cost_d5),
     .dist_zero_d5 (dist_zero_d5),
-    .bins_d5      (bins_d5),
     .nonzero_d5   (nonzero_d5),
     .valid_d6     (valid[D6]),
     .zero_step_d6 (stage[D6].zero),
-    .sb_first_d6  (stage[D6].sb_first),
     .slot_d6      (stage[D6].slot),
     .zero_d5       (zero_d5),
     .coded_rate_d5 (coded_rate_d5),

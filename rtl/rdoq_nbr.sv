@@ -5,13 +5,19 @@ module rdoq_nbr #(
 ) (
   input  logic                  clk,
   input  logic                  scan_en,
-  input  logic [1:0]            slot_early,
-  input  logic [2:0]            sx_early,
-  input  logic [2:0]            sy_early,
-  output logic [1:0]            coded_count_early,
-  input  logic [1:0]            slot_r6,
-  input  logic [2:0]            sx_r6,
-  input  logic [2:0]            sy_r6,
+  input  logic [1:0]            slot_s4,
+  input  logic [2:0]            sx_s4,
+  input  logic [2:0]            sy_s4,
+  output logic [1:0]            coded_count_s5,
+  input  logic [1:0]            slot_r5,
+  input  logic [2:0]            sx_r5,
+  input  logic [2:0]            sy_r5,
+  input  logic [2:0]            diag_r6,
+  input  logic                  part_r6,
+  input  logic                  valid_d2,
+  input  logic                  zero_step_d2,
+  input  logic [2:0]            diag_d2,
+  input  logic                  part_d2,
   input  logic [2:0]            diag_r7,
   input  logic                  part_r7,
   input  logic [2:0]            sx_r7,
@@ -22,17 +28,28 @@ module rdoq_nbr #(
   input  logic                  part_d3,
   input  logic [2:0]            sx_d3,
   input  logic [2:0]            sy_d3,
-  output logic [16*LANES-1:0]   left_level_d1,
-  output logic [16*LANES-1:0]   above_level_d1,
+  input  logic [15*LANES-1:0]   lo_d3,
+  input  logic [15*LANES-1:0]   hi_d3,
+  input  logic [LANES-1:0]      sign_d3,
+  input  logic [15*LANES-1:0]   lo_ahead,
+  input  logic [15*LANES-1:0]   hi_ahead,
+  output logic [2*LANES-1:0]    left_flags_d1,
+  output logic [2*LANES-1:0]    above_flags_d1,
+  output logic [4*LANES-1:0]    left_order_d1,
+  output logic [4*LANES-1:0]    above_order_d1,
   input  logic                  valid_d4,
   input  logic                  zero_step_d4,
   input  logic [1:0]            slot_d4,
-  input  logic [2:0]            diag_d4,
-  input  logic                  part_d4,
   input  logic [2:0]            sx_d4,
   input  logic [2:0]            sy_d4,
-  input  logic [16*LANES-1:0]   level_d4,
+  input  logic [LANES-1:0]      chosen_zero_d4,
+  input  logic [LANES-1:0]      chosen_zero_d5,
+  input  logic [LANES-1:0]      chosen_hi_d5,
   input  logic                  zero_d4,
+  input  logic                  write_d4,
+  input  logic [2:0]            diag_d4,
+  input  logic                  part_d4,
+  input  logic [16*LANES-1:0]   level_d5,
   input  logic                  valid_d5,
   input  logic [3:0]            slot_select_d5,
   input  logic                  zero_d6,
@@ -81,7 +98,8 @@ module rdoq_nbr #(
   logic        left_coded [4][8];
   logic        above_coded [4][8];
 
-  // Write the chosen levels of a diagonal step
+  // Write the chosen levels of a diagonal step one cycle after the decision. The slot's next step takes
+  // them through the bypass below and the step after it reads them from here.
   for (genvar s = 0; s < 4; s++) begin : g_slot
     for (genvar d = 0; d < 7; d++) begin : g_diag
       for (genvar p = 0; p < 2; p++) begin : g_part
@@ -89,8 +107,10 @@ module rdoq_nbr #(
           logic group_clk;
           logic group_enable;
 
-          assign group_enable = valid_d4 && !zero_step_d4 && slot_d4 == 2'(s) && diag_d4 == 3'(d)
-                                && part_d4 == 1'(p);
+          // Decode the write a cycle ahead, so the gate enable comes straight from a register
+          always_ff @(posedge clk) begin
+            group_enable <= write_d4 && slot_d4 == 2'(s) && diag_d4 == 3'(d) && part_d4 == 1'(p);
+          end
 
           clock_gate u_gate (
             .clk      (clk),
@@ -106,7 +126,7 @@ module rdoq_nbr #(
               logic [15:0] value;
 
               always_ff @(posedge group_clk) begin
-                value <= level_d4[16 * k +: 16];
+                value <= level_d5[16 * k +: 16];
               end
 
               assign current[s][ENTRY] = value;
@@ -211,13 +231,64 @@ module rdoq_nbr #(
   end
 
   // Read the neighbors in three cycles ahead of D1. The slot's own state is read three cycles early,
-  // and the levels that the slot's previous step writes in D4 are taken from the lanes in the last cycle,
-  // because the loop leaves no time to read them from the state.
+  // and the levels that the slot's previous step decides in D4 come through a bypass in the last cycle,
+  // because the loop leaves no time to read them from the state. The bypass hands D1 only the order of
+  // each candidate against each neighbor and the neighbor's nonzero and sign flags.
   localparam logic [1:0] FROM_STATE = 2'd0;
   localparam logic [1:0] FROM_LANE = 2'd1;
   localparam logic [1:0] FROM_LINE_WRITE = 2'd2;
 
+  // Decode the slot and the line segments a cycle ahead of the read
+  logic [3:0] slot_hot;
+  logic       left_hot [4][8];
+  logic       above_hot [4][8];
+  logic       left_inside;
+  logic       above_inside;
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 4; s++) begin
+      slot_hot[s] <= slot_r5 == 2'(s);
+      for (int g = 0; g < 8; g++) begin
+        left_hot[s][g] <= slot_r5 == 2'(s) && sy_r5 == 3'(g);
+        above_hot[s][g] <= slot_r5 == 2'(s) && sx_r5 == 3'(g);
+      end
+    end
+    left_inside <= sx_r5 != '0;
+    above_inside <= sy_r5 != '0;
+  end
+
   // Select the slot and the line segments
+  logic [15:0] view_next [16];
+  logic [15:0] left_segment_next [4];
+  logic [15:0] above_segment_next [4];
+  logic        left_coded_next;
+  logic        above_coded_next;
+
+  always_comb begin
+    for (int e = 0; e < 16; e++) begin
+      view_next[e] = '0;
+      for (int s = 0; s < 4; s++) begin
+        view_next[e] = view_next[e] | (slot_hot[s] ? current[s][e] : 16'b0);
+      end
+    end
+    for (int i = 0; i < 4; i++) begin
+      left_segment_next[i] = '0;
+      above_segment_next[i] = '0;
+    end
+    left_coded_next = 1'b0;
+    above_coded_next = 1'b0;
+    for (int s = 0; s < 4; s++) begin
+      for (int g = 0; g < 8; g++) begin
+        for (int i = 0; i < 4; i++) begin
+          left_segment_next[i] = left_segment_next[i] | (left_hot[s][g] ? left_line[s][g][i] : 16'b0);
+          above_segment_next[i] = above_segment_next[i] | (above_hot[s][g] ? above_line[s][g][i] : 16'b0);
+        end
+        left_coded_next = left_coded_next | (left_hot[s][g] && left_coded[s][g]);
+        above_coded_next = above_coded_next | (above_hot[s][g] && above_coded[s][g]);
+      end
+    end
+  end
+
   logic [15:0] view [16];
   logic [15:0] left_segment [4];
   logic [15:0] above_segment [4];
@@ -225,15 +296,11 @@ module rdoq_nbr #(
   logic        above_present;
 
   always_ff @(posedge clk) begin
-    for (int e = 0; e < 16; e++) begin
-      view[e] <= current[slot_r6][e];
-    end
-    for (int i = 0; i < 4; i++) begin
-      left_segment[i] <= left_line[slot_r6][sy_r6][i];
-      above_segment[i] <= above_line[slot_r6][sx_r6][i];
-    end
-    left_present <= sx_r6 != '0 && left_coded[slot_r6][sy_r6];
-    above_present <= sy_r6 != '0 && above_coded[slot_r6][sx_r6];
+    view <= view_next;
+    left_segment <= left_segment_next;
+    above_segment <= above_segment_next;
+    left_present <= left_inside && left_coded_next;
+    above_present <= above_inside && above_coded_next;
   end
 
   // Select each lane's positions and where their levels will come from
@@ -244,19 +311,51 @@ module rdoq_nbr #(
   assign above_write = valid_d3 && zero_step_d3 && sx_d3 == sx_r7 && sy_r7 != '0;
 
   // Count the coded neighbor subblocks for the zeroing step
-  assign coded_count_early = {1'b0, sx_early != '0 && left_coded[slot_early][sy_early]}
-                           + {1'b0, sy_early != '0 && above_coded[slot_early][sx_early]};
+  always_ff @(posedge clk) begin
+    coded_count_s5 <= {1'b0, sx_s4 != '0 && left_coded[slot_s4][sy_s4]}
+                    + {1'b0, sy_s4 != '0 && above_coded[slot_s4][sx_s4]};
+  end
 
   for (genvar k = 0; k < LANES; k++) begin : g_read
     logic [15:0] stored [2];
     logic [15:0] alternate [2];
     logic [1:0]  source [2];
     logic [1:0]  lane [2];
+    logic [14:0] lane_lo [2];
+    logic [14:0] lane_hi [2];
+    logic        lane_sign [2];
     logic [15:0] stored_next [2];
     logic [15:0] alternate_next [2];
     logic [1:0]  source_next [2];
-    logic [1:0]  lane_next [2];
-    logic [15:0] level [2];
+    logic [1:0]  lane_ahead [2];
+    logic [1:0]  lane_early [2];
+
+    // Find the bypass lane of each neighbor a cycle early, so that its candidates are picked from a register
+    always_comb begin
+      for (int n = 0; n < 2; n++) begin
+        lane_ahead[n] = '0;
+      end
+      for (int d = 0; d < 7; d++) begin
+        for (int p = 0; p < 2; p++) begin
+          if (p * LANES + k < diag_length(d) && int'(diag_r6) == d && int'(part_r6) == p) begin
+            for (int n = 0; n < 2; n++) begin
+              if (has_inner(d, p * LANES + k, n)) begin
+                for (int j = 0; j < LANES; j++) begin
+                  if (valid_d2 && !zero_step_d2 && int'(diag_d2) == d - 1
+                      && int'(part_d2) * LANES + j == entry_place(inner(d, p * LANES + k, n))) begin
+                    lane_ahead[n] = 2'(j);
+                  end
+                end
+              end
+            end
+          end
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      lane_early <= lane_ahead;
+    end
 
     // Index 0 is the left neighbor, index 1 the one above
     always_comb begin
@@ -264,7 +363,6 @@ module rdoq_nbr #(
         stored_next[n] = '0;
         alternate_next[n] = '0;
         source_next[n] = FROM_STATE;
-        lane_next[n] = '0;
       end
       for (int d = 0; d < 7; d++) begin
         for (int p = 0; p < 2; p++) begin
@@ -276,7 +374,6 @@ module rdoq_nbr #(
                   if (valid_d3 && !zero_step_d3 && int'(diag_d3) == d - 1
                       && int'(part_d3) * LANES + j == entry_place(inner(d, p * LANES + k, n))) begin
                     source_next[n] = FROM_LANE;
-                    lane_next[n] = 2'(j);
                   end
                 end
               end else if (n == 0) begin
@@ -298,31 +395,122 @@ module rdoq_nbr #(
       stored <= stored_next;
       alternate <= alternate_next;
       source <= source_next;
-      lane <= lane_next;
-    end
-
-    // Take the level written in this cycle where there is one
-    always_comb begin
+      lane <= lane_early;
       for (int n = 0; n < 2; n++) begin
-        level[n] = stored[n];
-        if (source[n] == FROM_LANE) begin
-          level[n] = level_d4[16 * lane[n] +: 16];
-        end else if (source[n] == FROM_LINE_WRITE) begin
-          level[n] = zero_d4 ? '0 : alternate[n];
+        lane_lo[n] <= '0;
+        lane_hi[n] <= '0;
+        lane_sign[n] <= 1'b0;
+        for (int j = 0; j < LANES; j++) begin
+          if (lane_early[n] == 2'(j)) begin
+            lane_lo[n] <= lo_d3[15 * j +: 15];
+            lane_hi[n] <= hi_d3[15 * j +: 15];
+            lane_sign[n] <= sign_d3[j];
+          end
         end
       end
     end
 
-    logic [15:0] left_value;
-    logic [15:0] above_value;
+    // Order each candidate against every value the neighbor can take. A neighbor from the state or a
+    // line write is settled here; for one from the previous step, the three outcomes are kept and the
+    // lane's registered choice picks one in D1, which keeps this selection out of D4. The neighbor's
+    // flags are settled here, because D1 needs them first.
+    logic [14:0] candidate [2];
+    logic [1:0]  flags_next [2];
+    logic [3:0]  settled_order [2];
+    logic [3:0]  zero_order [2];
+    logic [3:0]  lo_order [2];
+    logic [3:0]  hi_order [2];
 
-    always_ff @(posedge clk) begin
-      left_value <= level[0];
-      above_value <= level[1];
+    assign candidate[0] = lo_ahead[15 * k +: 15];
+    assign candidate[1] = hi_ahead[15 * k +: 15];
+
+    always_comb begin
+      for (int n = 0; n < 2; n++) begin
+        logic chosen_zero;
+
+        chosen_zero = 1'b0;
+        for (int j = 0; j < LANES; j++) begin
+          if (lane[n] == 2'(j)) begin
+            chosen_zero = chosen_zero_d4[j];
+          end
+        end
+
+        flags_next[n] = {stored[n][15], |stored[n][14:0]};
+        if (source[n] == FROM_LANE) begin
+          flags_next[n] = chosen_zero ? 2'b00 : {lane_sign[n], 1'b1};
+        end else if (source[n] == FROM_LINE_WRITE) begin
+          flags_next[n] = zero_d4 ? 2'b00 : {alternate[n][15], |alternate[n][14:0]};
+        end
+
+        for (int i = 0; i < 2; i++) begin
+          logic [1:0] versus_zero;
+          logic [1:0] versus_stored;
+          logic [1:0] versus_alternate;
+
+          versus_zero = {1'b0, candidate[i] == '0};
+          versus_stored = {candidate[i] < stored[n][14:0], candidate[i] == stored[n][14:0]};
+          versus_alternate = {candidate[i] < alternate[n][14:0], candidate[i] == alternate[n][14:0]};
+
+          settled_order[n][2 * i +: 2] = versus_stored;
+          if (source[n] == FROM_LINE_WRITE) begin
+            settled_order[n][2 * i +: 2] = zero_d4 ? versus_zero : versus_alternate;
+          end
+          zero_order[n][2 * i +: 2] = versus_zero;
+          lo_order[n][2 * i +: 2] = {candidate[i] < lane_lo[n], candidate[i] == lane_lo[n]};
+          hi_order[n][2 * i +: 2] = {candidate[i] < lane_hi[n], candidate[i] == lane_hi[n]};
+        end
+      end
     end
 
-    assign left_level_d1[16 * k +: 16] = left_value;
-    assign above_level_d1[16 * k +: 16] = above_value;
+    logic [1:0] flags_d1 [2];
+    logic [3:0] settled_order_d1 [2];
+    logic [3:0] zero_order_d1 [2];
+    logic [3:0] lo_order_d1 [2];
+    logic [3:0] hi_order_d1 [2];
+    logic       from_lane_d1 [2];
+    logic [1:0] lane_d1 [2];
+
+    always_ff @(posedge clk) begin
+      flags_d1 <= flags_next;
+      settled_order_d1 <= settled_order;
+      zero_order_d1 <= zero_order;
+      lo_order_d1 <= lo_order;
+      hi_order_d1 <= hi_order;
+      for (int n = 0; n < 2; n++) begin
+        from_lane_d1[n] <= source[n] == FROM_LANE;
+      end
+      lane_d1 <= lane;
+    end
+
+    // D1: take the outcome that the neighbor's lane chose. A chosen floor level of zero orders like
+    // the zero candidate, so the lanes report a zero level and a raised level only.
+    logic [3:0] order [2];
+
+    always_comb begin
+      for (int n = 0; n < 2; n++) begin
+        logic chosen_zero;
+        logic chosen_hi;
+
+        chosen_zero = 1'b0;
+        chosen_hi = 1'b0;
+        for (int j = 0; j < LANES; j++) begin
+          if (lane_d1[n] == 2'(j)) begin
+            chosen_zero = chosen_zero_d5[j];
+            chosen_hi = chosen_hi_d5[j];
+          end
+        end
+
+        order[n] = settled_order_d1[n];
+        if (from_lane_d1[n]) begin
+          order[n] = chosen_zero ? zero_order_d1[n] : (chosen_hi ? hi_order_d1[n] : lo_order_d1[n]);
+        end
+      end
+    end
+
+    assign left_flags_d1[2 * k +: 2] = flags_d1[0];
+    assign above_flags_d1[2 * k +: 2] = flags_d1[1];
+    assign left_order_d1[4 * k +: 4] = order[0];
+    assign above_order_d1[4 * k +: 4] = order[1];
   end
 
 endmodule

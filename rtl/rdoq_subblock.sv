@@ -8,29 +8,28 @@ module rdoq_subblock #(
   input  logic                scan_en,
   input  logic                valid_d1,
   input  logic                job_start_d1,
+  input  logic                sb_first_d1,
   input  logic [1:0]          log2w_d1,
   input  logic [1:0]          log2h_d1,
   output logic [LANES-1:0]    coded_d1,
   output logic [LANES-1:0]    coded8_d1,
   input  logic [95:0]         flag_cost,
-  input  logic                fold_d5,
-  input  logic [1:0]          fold_slot_d5,
-  input  logic [1:0]          slot_d3,
+  input  logic                fold_d4,
+  input  logic [1:0]          fold_slot_d4,
+  input  logic [3:0]          slot_select_d3,
   input  logic                valid_d4,
   input  logic                zero_step_d4,
   input  logic [LANES-1:0]    lanes_d4,
+  input  logic [1:0]          slot_d4,
+  input  logic                sb_first_d4,
   input  logic [4*LANES-1:0]  bins_d4,
   output logic                zero_d4,
-  input  logic [LANES-1:0]    lanes_d5,
   input  logic [18*LANES-1:0] rate_d5,
   input  logic [25*LANES-1:0] cost_d5,
   input  logic [24*LANES-1:0] dist_zero_d5,
-  input  logic [4*LANES-1:0]  bins_d5,
   input  logic [LANES-1:0]    nonzero_d5,
-  input  logic                valid_d5,
   input  logic                valid_d6,
   input  logic                zero_step_d6,
-  input  logic                sb_first_d6,
   input  logic [1:0]          slot_d6,
   output logic                zero_d5,
   output logic [22:0]         coded_rate_d5,
@@ -50,34 +49,35 @@ module rdoq_subblock #(
     return (|difference[10:6]) ? 7'h3f : {1'b0, difference[5:0]};
   endfunction
 
-  // Carry-save sum of five words: carry word in the upper half
-  function automatic logic [59:0] compress(input logic [29:0] values [5]);
-    logic [29:0] first_sum;
-    logic [29:0] first_carry;
-    logic [29:0] second_sum;
-    logic [29:0] second_carry;
-    logic [29:0] third_sum;
-    logic [29:0] third_carry;
-    first_sum = values[0] ^ values[1] ^ values[2];
-    first_carry = ((values[0] & values[1]) | (values[0] & values[2]) | (values[1] & values[2])) << 1;
-    second_sum = first_sum ^ first_carry ^ values[3];
-    second_carry = ((first_sum & first_carry) | (first_sum & values[3]) | (first_carry & values[3])) << 1;
-    third_sum = second_sum ^ second_carry ^ values[4];
-    third_carry = ((second_sum & second_carry) | (second_sum & values[4]) | (second_carry & values[4])) << 1;
-    return {third_carry, third_sum};
+  // Carry-save sum of six words: carry word in the upper half
+  function automatic logic [59:0] compress(input logic [29:0] values [6]);
+    logic [29:0] sum;
+    logic [29:0] carry;
+    sum = values[0];
+    carry = values[1];
+    for (int i = 2; i < 6; i++) begin
+      logic [29:0] next_sum;
+      logic [29:0] next_carry;
+      next_sum = sum ^ carry ^ values[i];
+      next_carry = ((sum & carry) | (sum & values[i]) | (carry & values[i])) << 1;
+      sum = next_sum;
+      carry = next_carry;
+    end
+    return {carry, sum};
   endfunction
 
   // Per-slot subblock sums
   logic [22:0] sum_rate [4];
   logic [29:0] sum_cost [4];
   logic [29:0] sum_dist_zero [4];
-  logic [7:0]  sum_bins [4];
   logic        sum_nonzero [4];
 
   // The budget rides a ring through D1 to D4 and back, so a slot finds its own budget in its next D1
   // without a slot multiplexer. The ring holds the last step's lane spends and the thresholds that the
-  // budget before them implies, so D1 only adds the spends and compares.
+  // budget before them implies, so D1 only adds the spends and compares. It also holds the budget at the
+  // start of the subblock, which a zeroed subblock returns to.
   logic [10:0]        ring_base;
+  logic [10:0]        ring_start;
   logic [4*LANES-1:0] ring_bins;
   logic [6:0]         ring_limit [LANES];
   logic [6:0]         ring_limit8 [LANES];
@@ -104,18 +104,25 @@ module rdoq_subblock #(
                                        : !ring_limit8[k][6] && spent <= ring_limit8[k][5:0];
   end
 
+  logic [10:0] start_d1;
+
+  assign start_d1 = sb_first_d1 ? budget_d1 : ring_start;
+
   logic [10:0] budget_d2;
   logic [10:0] budget_d3;
+  logic [10:0] start_d2;
+  logic [10:0] start_d3;
 
   always_ff @(posedge clk) begin
     budget_d2 <= budget_d1;
     budget_d3 <= budget_d2;
+    start_d2 <= start_d1;
+    start_d3 <= start_d2;
   end
 
-  // D3: coded and zeroed subblock costs and the next thresholds
-  logic [10:0] budget_return;
+  // D3: zeroing decision, subblock costs and the next thresholds
   logic [10:0] budget_d4;
-  logic [10:0] budget_return_d4;
+  logic [10:0] start_d4;
   logic [6:0]  limit_d4 [LANES];
   logic [6:0]  limit8_d4 [LANES];
   logic [6:0]  limit_return_d4 [LANES];
@@ -123,42 +130,56 @@ module rdoq_subblock #(
   logic [29:0] coded_cost_d4;
   logic [29:0] zeroed_cost_d4;
   logic [22:0] coded_rate_d4;
-  logic [27:0] coded_dist_d4;
-  logic [27:0] zeroed_dist_d4;
   logic [11:0] zeroed_flag_d4;
-  logic        nonzero_d4;
 
   logic [11:0] zeroed_flag_d3;
+  logic [22:0] coded_rate_d3;
+  logic [29:0] coded_cost_d3;
+  logic [29:0] zeroed_cost_d3;
+  logic        nonzero_d3;
 
-  assign zeroed_flag_d3 = flag_cost[24 * slot_d3 +: 12];
-  assign budget_return = budget_d3 + {3'b0, sum_bins[slot_d3]};
+  always_comb begin
+    zeroed_flag_d3 = '0;
+    coded_rate_d3 = '0;
+    coded_cost_d3 = '0;
+    zeroed_cost_d3 = '0;
+    nonzero_d3 = 1'b0;
+    for (int s = 0; s < 4; s++) begin
+      if (slot_select_d3[s]) begin
+        zeroed_flag_d3 = zeroed_flag_d3 | flag_cost[24 * s +: 12];
+        coded_rate_d3 = coded_rate_d3 | sum_rate[s];
+        coded_cost_d3 = coded_cost_d3 | sum_cost[s];
+        zeroed_cost_d3 = zeroed_cost_d3 | sum_dist_zero[s];
+        nonzero_d3 = nonzero_d3 | sum_nonzero[s];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     budget_d4 <= budget_d3;
-    budget_return_d4 <= budget_return;
+    start_d4 <= start_d3;
     for (int k = 0; k < LANES; k++) begin
       limit_d4[k] <= limit(budget_d3, 6'(8 * k + 4));
       limit8_d4[k] <= limit(budget_d3, 6'(8 * k + 8));
-      limit_return_d4[k] <= limit(budget_return, 6'(8 * k + 4));
-      limit8_return_d4[k] <= limit(budget_return, 6'(8 * k + 8));
+      limit_return_d4[k] <= limit(start_d3, 6'(8 * k + 4));
+      limit8_return_d4[k] <= limit(start_d3, 6'(8 * k + 8));
     end
-    coded_cost_d4 <= sum_cost[slot_d3];
-    zeroed_cost_d4 <= sum_dist_zero[slot_d3];
-    coded_rate_d4 <= sum_rate[slot_d3];
-    coded_dist_d4 <= 28'(sum_cost[slot_d3] - {7'b0, sum_rate[slot_d3]});
-    zeroed_dist_d4 <= 28'(sum_dist_zero[slot_d3] - {18'b0, zeroed_flag_d3});
+    coded_cost_d4 <= coded_cost_d3;
+    zeroed_cost_d4 <= zeroed_cost_d3;
+    coded_rate_d4 <= coded_rate_d3;
     zeroed_flag_d4 <= zeroed_flag_d3;
-    nonzero_d4 <= sum_nonzero[slot_d3];
+    zero_d4 <= !nonzero_d3 || (zeroed_cost_d3[29:15] < coded_cost_d3[29:15])
+               || (zeroed_cost_d3[29:15] == coded_cost_d3[29:15] && zeroed_cost_d3[14:0] <= coded_cost_d3[14:0]);
   end
 
-  // D4: zeroing decision and the ring update
+  // D4: the ring update
   logic zero_kept;
 
-  assign zero_d4 = !nonzero_d4 || (zeroed_cost_d4 <= coded_cost_d4);
   assign zero_kept = valid_d4 && zero_step_d4 && zero_d4;
 
   always_ff @(posedge clk) begin
-    ring_base <= zero_kept ? budget_return_d4 : budget_d4;
+    ring_base <= zero_kept ? start_d4 : budget_d4;
+    ring_start <= start_d4;
     for (int k = 0; k < LANES; k++) begin
       ring_bins[4 * k +: 4] <= (valid_d4 && lanes_d4[k]) ? bins_d4[4 * k +: 4] : 4'd0;
       ring_limit[k] <= zero_kept ? limit_return_d4[k] : limit_d4[k];
@@ -179,39 +200,65 @@ module rdoq_subblock #(
     zero_d5 <= zero_d4;
     coded_rate_d5 <= coded_rate_d4;
     zeroed_rate_d5 <= zeroed_flag_d4;
-    coded_dist_d5 <= coded_dist_d4;
-    zeroed_dist_d5 <= zeroed_dist_d4;
+    coded_dist_d5 <= 28'(coded_cost_d4 - {7'b0, coded_rate_d4});
+    zeroed_dist_d5 <= 28'(zeroed_cost_d4 - {18'b0, zeroed_flag_d4});
     coded_cost_d5 <= coded_cost_d4;
     zeroed_cost_d5 <= zeroed_cost_d4;
   end
 
-  // D5: reduce the lanes' chosen candidates to a sum word and a carry word
+  // D5: add the lanes' chosen candidates to the slot's sums as a sum word and a carry word. A slot's sums
+  // change at most once in four cycles, so D5 can read them for the update that D6 writes.
   // The coded subblock flag costs are folded into the sums with the subblock's last step, so the zeroing
   // step finds Jc and Jz ready in D3. The fold is its own update when a gap separates the two steps.
-  logic [29:0] lane_cost [5];
-  logic [29:0] lane_rate [5];
-  logic [29:0] lane_dist_zero [5];
-  logic [23:0] fold_cost;
-  logic [7:0]  step_bins;
+  logic        fold_d5;
+  logic [1:0]  fold_slot_d5;
+  logic [11:0] fold_rate_d5;
+  logic [11:0] fold_zero_d5;
+  logic [3:0]  update_select_d5;
+  logic        restart_d5;
+
+  always_ff @(posedge clk) begin
+    fold_d5 <= fold_d4;
+    fold_slot_d5 <= fold_slot_d4;
+    fold_rate_d5 <= fold_d4 ? flag_cost[24 * fold_slot_d4 + 12 +: 12] : '0;
+    fold_zero_d5 <= fold_d4 ? flag_cost[24 * fold_slot_d4 +: 12] : '0;
+    for (int s = 0; s < 4; s++) begin
+      update_select_d5[s] <= (valid_d4 && !zero_step_d4) ? slot_d4 == 2'(s) : fold_slot_d4 == 2'(s);
+    end
+    restart_d5 <= valid_d4 && !zero_step_d4 && sb_first_d4;
+  end
+
+  logic [29:0] lane_cost [6];
+  logic [29:0] lane_rate [6];
+  logic [29:0] lane_dist_zero [6];
   logic        step_nonzero;
 
-  assign fold_cost = flag_cost[24 * fold_slot_d5 +: 24];
-
   always_comb begin
-    step_bins = '0;
+    lane_cost[4] = {18'b0, fold_rate_d5};
+    lane_rate[4] = {18'b0, fold_rate_d5};
+    lane_dist_zero[4] = {18'b0, fold_zero_d5};
+    lane_cost[5] = '0;
+    lane_rate[5] = '0;
+    lane_dist_zero[5] = '0;
     step_nonzero = 1'b0;
-    lane_cost[4] = fold_d5 ? {18'b0, fold_cost[23:12]} : '0;
-    lane_rate[4] = fold_d5 ? {18'b0, fold_cost[23:12]} : '0;
-    lane_dist_zero[4] = fold_d5 ? {18'b0, fold_cost[11:0]} : '0;
+    if (!restart_d5) begin
+      for (int s = 0; s < 4; s++) begin
+        if (update_select_d5[s]) begin
+          lane_cost[5] = lane_cost[5] | sum_cost[s];
+          lane_rate[5] = lane_rate[5] | {7'b0, sum_rate[s]};
+          lane_dist_zero[5] = lane_dist_zero[5] | sum_dist_zero[s];
+          step_nonzero = step_nonzero | sum_nonzero[s];
+        end
+      end
+    end
     for (int k = 0; k < 4; k++) begin
       lane_cost[k] = '0;
       lane_rate[k] = '0;
       lane_dist_zero[k] = '0;
-      if (k < LANES && valid_d5 && lanes_d5[k % LANES]) begin
+      if (k < LANES) begin
         lane_cost[k] = {5'b0, cost_d5[25 * (k % LANES) +: 25]};
         lane_rate[k] = {12'b0, rate_d5[18 * (k % LANES) +: 18]};
         lane_dist_zero[k] = {6'b0, dist_zero_d5[24 * (k % LANES) +: 24]};
-        step_bins = step_bins + {4'b0, bins_d5[4 * (k % LANES) +: 4]};
         step_nonzero = step_nonzero | nonzero_d5[k % LANES];
       end
     end
@@ -220,7 +267,6 @@ module rdoq_subblock #(
   logic [59:0] step_cost_d6;
   logic [59:0] step_rate_d6;
   logic [59:0] step_dist_zero_d6;
-  logic [7:0]  step_bins_d6;
   logic        step_nonzero_d6;
   logic        fold_d6;
   logic [1:0]  fold_slot_d6;
@@ -231,17 +277,23 @@ module rdoq_subblock #(
     step_cost_d6 <= compress(lane_cost);
     step_rate_d6 <= compress(lane_rate);
     step_dist_zero_d6 <= compress(lane_dist_zero);
-    step_bins_d6 <= step_bins;
     step_nonzero_d6 <= step_nonzero;
   end
 
-  // D6: add the step into the subblock sums
+  // D6: resolve the new sums and write them to the slot
+  logic [22:0] next_rate;
+  logic [29:0] next_cost;
+  logic [29:0] next_dist_zero;
+
+  assign next_rate = 23'(step_rate_d6[29:0] + step_rate_d6[59:30]);
+  assign next_cost = step_cost_d6[29:0] + step_cost_d6[59:30];
+  assign next_dist_zero = step_dist_zero_d6[29:0] + step_dist_zero_d6[59:30];
+
   for (genvar s = 0; s < 4; s++) begin : g_sums
     logic sum_clk;
     logic [22:0] rate;
     logic [29:0] cost;
     logic [29:0] dist_zero;
-    logic [7:0] bin_total;
     logic nonzero;
 
     clock_gate u_gate (
@@ -252,25 +304,15 @@ module rdoq_subblock #(
     );
 
     always_ff @(posedge sum_clk) begin
-      if (sb_first_d6 && valid_d6 && !zero_step_d6) begin
-        rate <= 23'(step_rate_d6[29:0] + step_rate_d6[59:30]);
-        cost <= step_cost_d6[29:0] + step_cost_d6[59:30];
-        dist_zero <= step_dist_zero_d6[29:0] + step_dist_zero_d6[59:30];
-        bin_total <= step_bins_d6;
-        nonzero <= step_nonzero_d6;
-      end else begin
-        rate <= 23'({7'b0, rate} + step_rate_d6[29:0] + step_rate_d6[59:30]);
-        cost <= cost + step_cost_d6[29:0] + step_cost_d6[59:30];
-        dist_zero <= dist_zero + step_dist_zero_d6[29:0] + step_dist_zero_d6[59:30];
-        bin_total <= bin_total + step_bins_d6;
-        nonzero <= nonzero | step_nonzero_d6;
-      end
+      rate <= next_rate;
+      cost <= next_cost;
+      dist_zero <= next_dist_zero;
+      nonzero <= step_nonzero_d6;
     end
 
     assign sum_rate[s] = rate;
     assign sum_cost[s] = cost;
     assign sum_dist_zero[s] = dist_zero;
-    assign sum_bins[s] = bin_total;
     assign sum_nonzero[s] = nonzero;
   end
 
