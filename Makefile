@@ -2,7 +2,7 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
-LANES ?= 4
+LANES ?= 2
 UTILIZATION ?= 54
 PYTHON ?= python3
 
@@ -36,14 +36,16 @@ FLOORPLAN_INPUTS = $(STAMPS)/synth.sha flow/outline.py flow/setup.tcl flow/pins.
 	flow/scan_swap.tcl flow/pdn.tcl
 GLOBAL_PLACE_INPUTS = $(STAMPS)/floorplan.sha flow/setup.tcl flow/scan_stitch.tcl flow/scan_enable.tcl
 DETAIL_PLACE_INPUTS = $(STAMPS)/global_place.sha
+PLACE_REPAIR_INPUTS = $(STAMPS)/place.sha flow/place_repair.tcl
 
-.PHONY: synth floorplan global_place place ci-place check-flow check-floorplan check-floorplan-bad check-log-bad ci cases-check model-test \
+.PHONY: synth floorplan global_place place place_repair report-paths ci-place check-flow check-floorplan check-floorplan-bad check-log-bad ci cases-check model-test \
 	clean-flow
 
 synth: $(STAMPS)/synth.sha
 floorplan: $(STAMPS)/floorplan.sha
 global_place: $(STAMPS)/global_place.sha
 place: $(STAMPS)/place.sha
+place_repair: $(STAMPS)/place_repair.sha
 
 # Stages
 # Each stamp holds the digest of its inputs and is rewritten only when that changes, so a stage reruns when the
@@ -65,6 +67,10 @@ $(STAMPS)/place.sha: $(STAMPS)/global_place.sha FORCE
 	@$(STAGE) --name place --stamp $@ --inputs $(DETAIL_PLACE_INPUTS) --outputs $(RESULTS)/3_place.odb -- \
 		$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
+$(STAMPS)/place_repair.sha: $(STAMPS)/place.sha FORCE
+	@$(STAGE) --name place_repair --stamp $@ --inputs $(PLACE_REPAIR_INPUTS) --outputs $(RESULTS)/3_6_place_repaired.odb -- \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_repair.tcl RUN_LOG_NAME_STEM=3_6_place_repair
+
 FORCE:
 
 # Checks
@@ -82,6 +88,12 @@ check-flow:
 			{ echo "check-flow: FAILED, openroad stopped, see $(LOGS)/check_$$mode.log"; exit 1; }; \
 		$(PYTHON) flow/check_log.py $(LOGS)/check_$$mode.log || exit 1; \
 	done
+
+# Worst path of each decision stage, failing endpoints by unit and the SLVT share
+REPORT_ODB ?= $(RESULTS)/3_6_place_repaired.odb
+report-paths:
+	REPORT_ODB=$(abspath $(REPORT_ODB)) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_paths.tcl RUN_LOG_NAME_STEM=report_paths > /dev/null
+	@grep -E "^(stage|failing|cells|worst slack|tns)" $(LOGS)/report_paths.log
 
 check-floorplan:
 	$(PYTHON) flow/check_floorplan.py --def $(CHECK_DEF) --config flow/config.mk --outline $(OUTLINE_MK) \

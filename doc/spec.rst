@@ -195,18 +195,23 @@ LANES  Steps a subblock    Coefficients a lane a cycle
 2      11                  0.73
 =====  ==================  ====================================
 
-Each step has four stages, one cycle each, and the slot's next step starts four cycles later:
+Each step has four loop stages, one cycle each, and the slot's next step starts four cycles later. Everything
+that depends only on a coefficient's own candidates is computed ahead of the loop, so the loop holds only what
+depends on the levels just chosen and on the budget:
 
-- D1 reads the left and above levels, forms ``pred``, ``nz`` and the contexts, and copies the slot's active table
-  into the step register.
-- D2 reads each candidate's bin costs from the step register.
-- D3 sums each candidate's rate and adds its distortion.
-- D4 compares the candidates, writes the chosen levels and the budget, and adds into the subblock sums. In the
-  zeroing step D4 makes the zeroing decision, updates the neighbor lines and the coded-subblock flags, and adds the
-  subblock into the block results.
+- Ahead of the loop, the subblock's residual word is read from its store, each lane's quantizer gives the
+  candidates and their distortions, and the rate of every candidate is prepared for each remap case
+  (``c = a``, ``c = a + 1`` and ``c = 1``) and budget class. The neighbor levels are read from the slot's state
+  three cycles before D1, and each candidate is compared with every value a neighbor can still take. The step
+  register takes the slot's context-cost sums two cycles before D1.
+- D1 selects, from the levels chosen in the slot's previous step, ``pred``, ``nz`` and the sign class, and with
+  them each candidate's remap case and context costs.
+- D2 adds each candidate's head costs, its tail for the budget class and its distortion.
+- D3 applies the budget class and completes the costs. In the zeroing step it decides the zeroing.
+- D4 compares the three candidates of each lane, ties going to the smaller magnitude, and updates the budget.
 
-The subblock's residual word is read from its store, and the lanes' quantizers run, in a feed-forward pipeline
-ahead of D1.
+The chosen levels, rates and costs are formed in the cycle after D4, outside the loop, and written into the
+neighbor state, the subblock sums and, after the zeroing step, the store.
 
 Throughput
 ----------

@@ -1,7 +1,7 @@
 # Layout picture
 read_db $::env(PICTURE_ODB)
 
-# Show cells, macros, blockages and the grid, without signal wires
+# Show the placement density, macros, blockages and the M4 and M7 shapes
 set view {
   gui::fit
   gui::set_display_controls "*" visible false
@@ -17,6 +17,7 @@ set view {
   gui::set_display_controls "Misc/Instances/*" visible false
   gui::set_display_controls "Misc/Instances/Blockages" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
+  gui::set_display_controls "Heat Maps/Placement Density" visible true
   set width [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDX]]
   save_image -resolution [expr {$width / 900.0}] $::env(PICTURE_PNG)
 }

@@ -1,0 +1,65 @@
+Runs
+====
+
+Each row is one run of the flow on the full design. WNS and TNS are setup figures at the slow corner (SS) in
+functional mode, from the flow's own report at the stage reached, with placement parasitics and ideal clocks.
+Hold is not timed before the clock tree. A record of each run that decided something is in this folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Cells
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - r01, LANES=4
+     - f2775ea (RTL of the first synthesis)
+     - synthesis
+     - 146,981
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 29,767
+     - r01_first_synthesis.rst
+   * - r01, LANES=2
+     - f2775ea
+     - synthesis
+     - 120,886
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 26,300
+     - r01_first_synthesis.rst
+   * - r02
+     - f2775ea
+     - global placement, stopped
+     - 120,886
+     - none
+     - none
+     - not timed
+     - not routed
+     - not routed
+     - 26,563
+     - r02_global_place_scan_en.rst
+   * - r03
+     - dd93abc (RTL of 37bce60)
+     - detailed placement
+     - 124,611
+     - -565.6
+     - -1,000,809
+     - not timed
+     - not routed
+     - not routed
+     - 29,818
+     - r03_scan_enable_tree.rst
