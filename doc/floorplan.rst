@@ -20,10 +20,10 @@ the 0.27 um row and its width to the 0.054 um site. The die adds a margin of 1.0
      - Value
    * - Macro area (6 stores, 2 register files)
      - 9,898 um2
-   * - Standard cells, planned (estimate)
-     - about 8,700 um2
-   * - Core at 54% (estimate)
-     - about 227 x 151 um
+   * - Standard cells of the scan netlist, LANES=2 (synthesis of commit 9034346)
+     - 18,839 um2
+   * - Core at 54%, from the same synthesis
+     - 282.69 x 188.46 um
    * - Column of three stores
      - 3 x 46.8 = 140.4 um, so the core must be at least 142 um tall
 
@@ -48,7 +48,7 @@ Macros
      - S3 (south), S4, S5 (north), R0 with the pins facing west, flush with the east edge
 
 The outer stores of each column are flush with the south and north core edges and the middle store is centered.
-At the planned height the gaps between stacked stores are about 5 um. Rows in a gap under 14 um get no tap, so
+At the measured height the gaps between stacked stores are about 24 um. Rows in a gap under 14 um get no tap, so
 ``flow/floorplan.tcl`` covers each such gap with a placement blockage. Rows are cut 2 um around every macro
 (``MACRO_ROWS_HALO_X`` and ``MACRO_ROWS_HALO_Y``).
 

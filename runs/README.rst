@@ -63,3 +63,14 @@ Hold is not timed before the clock tree. A record of each run that decided somet
      - not routed
      - 29,818
      - r03_scan_enable_tree.rst
+   * - r04
+     - 9034346
+     - detailed placement
+     - 120,887
+     - -390.2
+     - -489,533
+     - not timed
+     - not routed
+     - not routed
+     - 30,064
+     - r04_placement.rst
