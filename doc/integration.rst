@@ -1,0 +1,90 @@
+Integration notes
+=================
+
+These notes are for the chip that places twelve ``rdoq`` instances in two abutted columns of six beside its mode
+decision. The ports and bus formats are in the Oland-RDOQ interface, and the pins and grid in the Oland-RDOQ
+floorplan.
+
+Clocks and resets
+-----------------
+
+``clk`` (841.75 ps) enters at the middle of the west edge and ``reg_clk`` (4.0 ns) further north on the same edge.
+The two are asynchronous. Every port budget counts from the mean clock arrival at the block's registers, so the
+chip's clock must reach each instance's ``clk`` pin with the same latency as the mode decision's registers and the
+neighboring instances' chain registers.
+
+``rst_n`` and ``reg_rst_n`` are active low and asynchronous at the pins. Hold ``rst_n`` low for at least four
+``clk`` cycles and ``reg_rst_n`` for at least four ``reg_clk`` cycles. In the shift mode both clocks run at 5.0 ns
+with ``scan_en`` high, and after a scan test you must reset both domains.
+
+``inst_id`` must be tied to the instance's number, 0 to 11, and never changed while ``rst_n`` is high. The value 15
+addresses every instance and is used for table beats only.
+
+Chain buses
+-----------
+
+Each instance delays both chain buses by exactly two ``clk`` cycles, pin to pin, in every state of its reset. A
+beat that enters the bottom instance of a column therefore leaves instance ``k`` (counted from 0 at the bottom) on
+the cycle ``2*(k+1)`` after it entered, and the chip can schedule a bus slot for an instance by its position. The
+level bus runs the other way with the same delay. An instance inserts its own level beats only into idle slots
+(``lvl_n_valid`` = 0), so an idle slot reserved for instance ``k`` must be sent from the top of the column early
+enough to reach it.
+
+Credits and reset recovery
+--------------------------
+
+The chip's scheduler holds six credits for each instance after a reset and spends one each time it opens a store
+with a header. It gets one back with each ``md_credit`` pulse. It must close a store with a close beat before the
+next job would overflow its 64 words, and it should close stores early enough that four stores are running.
+Every job's table must be complete before its header, and a table slot must not be rewritten until every job that
+uses it has sent its result. At most 64 jobs may be held by one instance.
+
+When the chip pulses ``rst_n`` of one instance, it must treat every job of that instance whose result it has not
+seen as aborted, reload six credits, and send that instance's next rate tables addressed to it. The instance takes
+job beats again from the eighth ``clk`` edge at which ``rst_n`` is high.
+
+Mode decision
+-------------
+
+Results leave on ``md_*`` one a cycle at most, and the mode decision must answer each result once, in the order the
+results came, from the cycle after the result. An aborted job needs an answer too, and either answer frees it
+without level beats.
+
+A store becomes empty only when every job in it has been answered and every emitted job's level beats have left.
+With two lanes a slot takes 44 cycles a subblock, so a store of ``n`` subblocks runs for ``44*n`` cycles and, with
+four slots busy, a store finishes every ``11*n`` cycles on average. To keep every slot busy, each finished store must
+become empty within about ``10*n`` cycles of its last result: a 32x32 job needs its answer and its 128 level beats
+within about 640 cycles. A later answer does not lose or corrupt work, but slots then wait and the throughput falls.
+
+Power
+-----
+
+The block's supply pins are its M7 straps, 0.544 um wide every 10.8 um. Nothing of the block is on M8 or M9. The
+chip's M8 straps are assumed every 21.6 um across the block, and the block's static IR drop of 3% of the supply is
+measured from the crossings of those straps with the block's M7 straps. The drop in the chip's own M8 and M9, and
+in its bumps, is the chip's budget and comes on top of the block's.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Layer
+     - Placement
+   * - ``job_s_*`` and ``lvl_s_*``
+     - south
+     - M5
+     - at the same x as their north twins, four tracks (0.192 um) apart, in a band of about 88.5 um centered on the
+       die, with two slots left free under each pair of M5 supply straps
+   * - ``job_n_*`` and ``lvl_n_*``
+     - north
+     - M5
+     - at the same x as their south twins
+   * - ``md_*``, ``csr_*``, ``inst_id``, scan, clocks and resets
+     - west
+     - M4 and M6
+     - ``clk`` at the middle, the mode-decision and reset pins beside it, the register port to the north and the
+       scan pins to the south
