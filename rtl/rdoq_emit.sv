@@ -64,7 +64,7 @@ module rdoq_emit (
   logic [5:0]  md_record;
 
   // decision order
-  logic [6:0]  decision_fifo [64];
+  logic [14:0] decision_fifo [64];
   logic [6:0]  decision_read;
   logic [6:0]  decision_write;
   logic        decision_emit_q;
@@ -73,6 +73,7 @@ module rdoq_emit (
   logic        head_valid;
   logic        head_abort;
   logic [5:0]  head_record;
+  logic [7:0]  head_id;
   logic        decision_ok;
   logic        outcome_valid;
   logic        outcome_free;
@@ -88,6 +89,11 @@ module rdoq_emit (
   logic [5:0]  job_record;
   logic [2:0]  job_store;
   logic [5:0]  job_base;
+  logic        emission_push;
+  logic        pending;
+  logic [5:0]  pending_record;
+  logic        pending_take;
+  logic        pending_open;
   logic [5:0]  job_word_last;
   logic [7:0]  job_id;
   logic [5:0]  word_index;
@@ -101,14 +107,7 @@ module rdoq_emit (
   logic [255:0] captured_word;
 
   // pick the lowest pending abort
-  always_comb begin
-    abort_first = 6'd0;
-    for (int i = 63; i >= 0; i--) begin
-      if (abort_mask[i]) begin
-        abort_first = 6'(i);
-      end
-    end
-  end
+  assign abort_first = lowest_set(abort_mask);
 
   // A slot result takes the port first, so an abort waits for a free cycle.
   assign abort_send = abort_pick_valid & ~res_valid;
@@ -182,9 +181,10 @@ module rdoq_emit (
 
   // check the decision against the oldest result
   assign head_valid  = decision_read != decision_write;
+  assign head_id     = decision_fifo[decision_read[5:0]][14:7];
   assign head_abort  = decision_fifo[decision_read[5:0]][6];
   assign head_record = decision_fifo[decision_read[5:0]][5:0];
-  assign decision_ok = accept & (decision_emit_q ^ decision_drop_q) & head_valid & (decision_sel_q == record_id[head_record]);
+  assign decision_ok = accept & (decision_emit_q ^ decision_drop_q) & head_valid & (decision_sel_q == head_id);
 
   // Push a result one cycle after md_valid, so that a decision is taken only
   // from the cycle after the result.
@@ -205,7 +205,7 @@ module rdoq_emit (
       event_sel     <= accept & (decision_emit_q | decision_drop_q) & ~decision_ok;
     end
     if (md_valid) begin
-      decision_fifo[decision_write[5:0]] <= {md_abort, md_record};
+      decision_fifo[decision_write[5:0]] <= {md_job, md_abort, md_record};
     end
     outcome_free   <= decision_drop_q | head_abort;
     outcome_record <= head_record;
@@ -223,16 +223,22 @@ module rdoq_emit (
   end
 
   // queue emitted jobs
+  assign emission_push = outcome_valid & ~outcome_free;
   assign emission_any  = emission_read != emission_write;
   assign emission_head = emission_fifo[emission_read[5:0]];
+
+  // A push into an empty queue goes straight to the pending register, so the
+  // extra stage adds no cycle to the first emission.
+  assign pending_take = pending & ~job_valid;
+  assign pending_open = ~pending | pending_take;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       emission_write <= 7'd0;
-    end else if (outcome_valid && !outcome_free) begin
+    end else if (emission_push && !(pending_open && !emission_any)) begin
       emission_write <= emission_write + 7'd1;
     end
-    if (outcome_valid && !outcome_free) begin
+    if (emission_push) begin
       emission_fifo[emission_write[5:0]] <= outcome_record;
     end
   end
@@ -245,14 +251,21 @@ module rdoq_emit (
   always_ff @(posedge clk) begin
     if (reset) begin
       emission_read <= 7'd0;
+      pending       <= 1'b0;
       job_valid     <= 1'b0;
       read_valid    <= 1'b0;
       read_shift    <= 2'd0;
       captured      <= 1'b0;
       half          <= 1'b0;
     end else begin
-      if (!job_valid && emission_any) begin
-        job_valid     <= 1'b1;
+      if (pending_take) begin
+        pending   <= 1'b0;
+        job_valid <= 1'b1;
+      end
+      if (pending_open && (emission_any || emission_push)) begin
+        pending <= 1'b1;
+      end
+      if (pending_open && emission_any) begin
         emission_read <= emission_read + 7'd1;
       end
 
@@ -274,13 +287,19 @@ module rdoq_emit (
     end
   end
 
+  // take the head record, then its fields a cycle later
   always_ff @(posedge clk) begin
-    if (!job_valid && emission_any) begin
-      job_record    <= emission_head;
-      job_store     <= record_store[emission_head];
-      job_base      <= record_base[emission_head];
-      job_word_last <= 6'((7'd1 << ({1'b0, record_log2w[emission_head]} + {1'b0, record_log2h[emission_head]})) - 7'd1);
-      job_id        <= record_id[emission_head];
+    if (pending_open && emission_any) begin
+      pending_record <= emission_head;
+    end else if (pending_open && emission_push) begin
+      pending_record <= outcome_record;
+    end
+    if (pending_take) begin
+      job_record    <= pending_record;
+      job_store     <= record_store[pending_record];
+      job_base      <= record_base[pending_record];
+      job_word_last <= 6'((7'd1 << ({1'b0, record_log2w[pending_record]} + {1'b0, record_log2h[pending_record]})) - 7'd1);
+      job_id        <= record_id[pending_record];
       word_index    <= 6'd0;
     end else if (insert_load && half) begin
       word_index <= word_index + 6'd1;
@@ -316,5 +335,28 @@ module rdoq_emit (
     retire_b_record <= insert_record;
     retire_b_store  <= insert_store;
   end
+
+  // find the lowest set bit in two levels of eight
+  function automatic logic [5:0] lowest_set(input logic [63:0] bits);
+    logic [7:0] group_any;
+    logic [2:0] group_low [8];
+    logic [2:0] group;
+    for (int g = 0; g < 8; g++) begin
+      group_any[g] = |bits[8*g +: 8];
+      group_low[g] = 3'd0;
+      for (int i = 7; i >= 0; i--) begin
+        if (bits[8*g + i]) begin
+          group_low[g] = 3'(i);
+        end
+      end
+    end
+    group = 3'd0;
+    for (int g = 7; g >= 0; g--) begin
+      if (group_any[g]) begin
+        group = 3'(g);
+      end
+    end
+    return {group, group_low[group]};
+  endfunction
 
 endmodule

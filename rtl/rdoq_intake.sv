@@ -104,7 +104,21 @@ module rdoq_intake (
   logic        table_bad;
   logic [63:0] held_next;
   logic [63:0] free_candidates;
+  logic [63:0] free_others;
+  logic        free_found;
   logic [5:0]  free_first;
+  logic [7:0]  room;
+  logic        link_valid;
+  logic [5:0]  link_record;
+  logic [5:0]  link_next;
+  logic [63:0] record_write;
+  logic        record_counted;
+  logic [7:0]  record_write_id;
+  logic [4:0]  record_write_table;
+  logic [1:0]  record_write_log2w;
+  logic [1:0]  record_write_log2h;
+  logic [5:0]  record_write_base;
+  logic [2:0]  record_write_store;
 
   // register the instance number
   always_ff @(posedge clk) begin
@@ -135,12 +149,19 @@ module rdoq_intake (
   assign is_bad_kind = mine & ((beat_kind == 3'd0) | (beat_kind > KIND_CLOSE));
   assign is_table    = tap_valid & accept & (beat_kind == KIND_TABLE) & ((beat_instance == instance_number) | (beat_instance == 4'd15));
 
+  // find the header sizes that still fit
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      room[k] = (k < 7) && (({1'b0, next_word} + (8'd1 << k)) <= 8'd64);
+    end
+  end
+
   // check a header against the loading store and the records
   assign header_size_log2 = {1'b0, tap_header[1:0]} + {1'b0, tap_header[3:2]};
   assign header_words     = 7'd1 << header_size_log2;
   assign header_table     = tap_header[8:4];
   assign header_table_bad = header_table > 5'd23;
-  assign header_fits      = loading_valid ? ((next_word + header_words) <= 7'd64) : empty_available;
+  assign header_fits      = loading_valid ? room[header_size_log2] : empty_available;
   assign header_ok        = is_header & ~header_table_bad & free_any & header_fits;
   assign header_overrun   = is_header & ~header_table_bad & ~(free_any & header_fits);
   assign header_store     = loading_valid ? loading_store : empty_store;
@@ -234,23 +255,60 @@ module rdoq_intake (
   always_ff @(posedge clk) begin
     if (residual_ok && residual_last) begin
       store_last[loading_store] <= open_record;
-      if (store_linked[loading_store]) begin
-        record_next[store_last[loading_store]] <= open_record;
-      end else begin
+      if (!store_linked[loading_store]) begin
         store_first[loading_store] <= open_record;
       end
     end
   end
 
-  // write a new record
+  // Write the link a cycle late, because a store is read only after it closes.
   always_ff @(posedge clk) begin
-    if (header_ok) begin
-      record_id[free_pick]    <= beat_job;
-      record_table[free_pick] <= header_table;
-      record_log2w[free_pick] <= tap_header[1:0];
-      record_log2h[free_pick] <= tap_header[3:2];
-      record_base[free_pick]  <= header_base;
-      record_store[free_pick] <= header_store;
+    if (reset) begin
+      link_valid <= 1'b0;
+    end else begin
+      link_valid <= residual_ok && residual_last && store_linked[loading_store];
+    end
+    link_record <= store_last[loading_store];
+    link_next   <= open_record;
+  end
+
+  always_ff @(posedge clk) begin
+    if (link_valid) begin
+      record_next[link_record] <= link_next;
+    end
+  end
+
+  // stage the record write
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      record_write   <= 64'd0;
+      record_counted <= 1'b0;
+    end else begin
+      record_counted <= header_ok;
+      for (int i = 0; i < 64; i++) begin
+        record_write[i] <= header_ok && (free_pick == 6'(i));
+      end
+    end
+    record_write_id    <= beat_job;
+    record_write_table <= header_table;
+    record_write_log2w <= tap_header[1:0];
+    record_write_log2h <= tap_header[3:2];
+    record_write_base  <= header_base;
+    record_write_store <= header_store;
+  end
+
+  // Write a new record one cycle after its header, which is early enough
+  // because no reader looks at a record before its job's next beat.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 64; i++) begin
+      if (record_write[i]) begin
+        record_id[i]    <= record_write_id;
+        record_table[i] <= record_write_table;
+        record_log2w[i] <= record_write_log2w;
+        record_log2h[i] <= record_write_log2h;
+        record_base[i]  <= record_write_base;
+        record_store[i] <= record_write_store;
+      end
     end
   end
 
@@ -269,18 +327,14 @@ module rdoq_intake (
   end
 
   // Exclude the current pick whenever a header is seen, so a header in the
-  // next cycle never gets the same record before the held mask shows it.
+  // next cycle never gets the same record before the held mask shows it. Both
+  // picks are found before the header is decoded.
   always_comb begin
     free_candidates = ~held_mask;
-    if (is_header) begin
-      free_candidates[free_pick] = 1'b0;
-    end
-    free_first = 6'd0;
-    for (int i = 63; i >= 0; i--) begin
-      if (free_candidates[i]) begin
-        free_first = 6'(i);
-      end
-    end
+    free_others     = ~held_mask;
+    free_others[free_pick] = 1'b0;
+    free_first      = is_header ? lowest_set(free_others) : lowest_set(free_candidates);
+    free_found      = is_header ? |free_others : |free_candidates;
   end
 
   always_ff @(posedge clk) begin
@@ -292,8 +346,8 @@ module rdoq_intake (
     end else begin
       held_mask <= held_next;
       free_pick <= free_first;
-      free_any  <= |free_candidates;
-      jobs_held <= jobs_held + {6'd0, header_ok} - {6'd0, retire_a_valid} - {6'd0, retire_b_valid};
+      free_any  <= free_found;
+      jobs_held <= jobs_held + {6'd0, record_counted} - {6'd0, retire_a_valid} - {6'd0, retire_b_valid};
     end
   end
 
@@ -313,5 +367,28 @@ module rdoq_intake (
       event_overrun <= header_overrun;
     end
   end
+
+  // find the lowest set bit in two levels of eight
+  function automatic logic [5:0] lowest_set(input logic [63:0] bits);
+    logic [7:0] group_any;
+    logic [2:0] group_low [8];
+    logic [2:0] group;
+    for (int g = 0; g < 8; g++) begin
+      group_any[g] = |bits[8*g +: 8];
+      group_low[g] = 3'd0;
+      for (int i = 7; i >= 0; i--) begin
+        if (bits[8*g + i]) begin
+          group_low[g] = 3'(i);
+        end
+      end
+    end
+    group = 3'd0;
+    for (int g = 7; g >= 0; g--) begin
+      if (group_any[g]) begin
+        group = 3'(g);
+      end
+    end
+    return {group, group_low[group]};
+  endfunction
 
 endmodule

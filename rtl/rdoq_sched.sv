@@ -103,6 +103,8 @@ module rdoq_sched #(
   // store pool
   logic [2:0]  store_state [6];
   logic [6:0]  store_count [6];
+  logic        added_valid;
+  logic [2:0]  added_store;
   logic [2:0]  loaded_fifo [8];
   logic [2:0]  loaded_read;
   logic [2:0]  loaded_write;
@@ -154,8 +156,62 @@ module rdoq_sched #(
 
   // decision of the slot that issues next cycle
   logic [1:0]  decide;
-  logic [2:0]  width_last;
-  logic [2:0]  height_last;
+  logic [1:0]  upcoming;
+  logic [1:0]  following;
+  logic        select_same;
+  logic [5:0]  select_record;
+  logic [2:0]  select_store;
+  logic [3:0]  decide_hot;
+  logic        ahead_want;
+  logic        ahead_same;
+  logic [5:0]  ahead_record;
+  logic [2:0]  ahead_store;
+  logic [2:0]  ahead_width_last;
+  logic [2:0]  ahead_height_last;
+  logic [5:0]  head_record;
+  logic [2:0]  head_store;
+  logic        head_stable;
+  logic        look_same;
+  logic        look_head;
+  logic [2:0]  look_store;
+  logic [5:0]  look_record;
+  logic [7:0]  look_id;
+  logic [4:0]  look_table;
+  logic [1:0]  look_log2w;
+  logic [1:0]  look_log2h;
+  logic [5:0]  look_base;
+  logic        look_last;
+  logic [5:0]  look_next;
+  logic        look_sb_last;
+  logic        look_part_last;
+  logic [2:0]  residual_store;
+  logic [2:0]  ahead_advance_x;
+  logic [2:0]  ahead_advance_y;
+  logic [3:0]  ahead_diagonal;
+  logic        view_busy;
+  logic        view_started;
+  logic        view_done;
+  logic [2:0]  view_diag;
+  logic        view_part;
+  logic        view_next_valid;
+  logic        view_job_last;
+  logic [5:0]  view_word;
+  logic [5:0]  view_word_next;
+  logic        view_scan0;
+  logic [2:0]  view_x;
+  logic [2:0]  view_y;
+  logic [2:0]  view_advance_x;
+  logic [2:0]  view_advance_y;
+  logic [1:0]  view_log2w;
+  logic [1:0]  view_log2h;
+  logic [5:0]  view_record;
+  logic [7:0]  view_id;
+  logic [2:0]  view_next_store;
+  logic [5:0]  view_next_base;
+  logic        view_held;
+  logic        view_read_idle;
+  logic        view_request;
+  logic        view_table_ready;
   logic        sb_last;
   logic        part_last;
   logic        issue_diag;
@@ -173,7 +229,6 @@ module rdoq_sched #(
   logic [2:0]  target_store;
   logic [5:0]  target_word;
   logic        read_set;
-  logic [3:0]  next_diagonal;
   logic [2:0]  advance_x;
   logic [2:0]  advance_y;
   logic        residual_clk;
@@ -205,13 +260,98 @@ module rdoq_sched #(
   // count phases
   always_ff @(posedge clk) begin
     if (reset) begin
-      phase <= 2'd0;
+      phase      <= 2'd0;
+      decide     <= 2'd1;
+      decide_hot <= 4'b0010;
+      upcoming   <= 2'd2;
+      following  <= 2'd3;
     end else begin
-      phase <= phase + 2'd1;
+      phase      <= phase + 2'd1;
+      decide     <= decide + 2'd1;
+      decide_hot <= {decide_hot[2:0], decide_hot[3]};
+      upcoming   <= upcoming + 2'd1;
+      following  <= following + 2'd1;
     end
   end
 
-  assign decide = phase + 2'd1;
+  // Choose the next job of a running store two cycles ahead and read the fields
+  // of the chosen record one cycle ahead. Only the slot's own turn changes its
+  // context. The loaded head is registered once more, so a claim waits until the
+  // head has stood still for two cycles.
+  always_comb begin
+    ahead_want        = !next_valid[following] && (!busy[following] || job_started[following]);
+    ahead_same        = ahead_want && busy[following] && !job_last[following];
+    ahead_record      = select_same ? select_record : head_record;
+    ahead_store       = select_same ? select_store : head_store;
+    ahead_width_last  = 3'((4'd1 << job_log2w[upcoming]) - 4'd1);
+    ahead_height_last = 3'((4'd1 << job_log2h[upcoming]) - 4'd1);
+
+    // step the subblock scan
+    ahead_diagonal = {1'b0, sb_x[upcoming]} + {1'b0, sb_y[upcoming]} + 4'd1;
+    if ((sb_y[upcoming] != 3'd0) && (sb_x[upcoming] != ahead_width_last)) begin
+      ahead_advance_x = sb_x[upcoming] + 3'd1;
+      ahead_advance_y = sb_y[upcoming] - 3'd1;
+    end else begin
+      ahead_advance_y = (ahead_diagonal > {1'b0, ahead_height_last}) ? ahead_height_last : ahead_diagonal[2:0];
+      ahead_advance_x = 3'(ahead_diagonal - {1'b0, ahead_advance_y});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head_stable <= 1'b0;
+      look_head   <= 1'b0;
+    end else begin
+      head_stable <= loaded_any && !claim;
+      look_head   <= head_stable && !claim;
+    end
+    head_record    <= store_first[loaded_head];
+    head_store     <= loaded_head;
+    select_same    <= ahead_same;
+    select_store   <= job_store[following];
+    select_record  <= job_next[following];
+    look_same      <= select_same;
+    look_store     <= ahead_store;
+    look_record    <= ahead_record;
+    look_id        <= record_id[ahead_record];
+    look_table     <= record_table[ahead_record];
+    look_log2w     <= record_log2w[ahead_record];
+    look_log2h     <= record_log2h[ahead_record];
+    look_base      <= record_base[ahead_record];
+    look_last      <= ahead_record == store_last[ahead_store];
+    look_next      <= record_next[ahead_record];
+    look_sb_last   <= (sb_x[upcoming] == ahead_width_last) && (sb_y[upcoming] == ahead_height_last);
+    look_part_last <= step_part_last(diag[upcoming], part[upcoming]);
+    residual_store <= job_store[upcoming];
+
+    // copy the upcoming slot's own context
+    view_busy       <= busy[upcoming];
+    view_started    <= job_started[upcoming];
+    view_done       <= diags_done[upcoming];
+    view_diag       <= diag[upcoming];
+    view_part       <= part[upcoming];
+    view_next_valid <= next_valid[upcoming];
+    view_job_last   <= job_last[upcoming];
+    view_word       <= job_base[upcoming] + sb_index[upcoming];
+    view_word_next  <= job_base[upcoming] + sb_index[upcoming] + 6'd1;
+    view_scan0      <= sb_index[upcoming] == 6'd0;
+    view_x          <= sb_x[upcoming];
+    view_y          <= sb_y[upcoming];
+    view_advance_x  <= ahead_advance_x;
+    view_advance_y  <= ahead_advance_y;
+    view_log2w      <= job_log2w[upcoming];
+    view_log2h      <= job_log2h[upcoming];
+    view_record     <= job_record[upcoming];
+    view_id         <= job_id[upcoming];
+    view_next_store <= next_store[upcoming];
+    view_next_base  <= next_base[upcoming];
+
+    // follow the read and the table fetch of the upcoming slot
+    view_held        <= held[upcoming] || read_shift[upcoming][1];
+    view_read_idle   <= !read_shift[upcoming][0] && !request_grant[upcoming];
+    view_request     <= request[upcoming] && !request_grant[upcoming];
+    view_table_ready <= table_ready[upcoming] || (pf_valid && (pf_slot == upcoming) && (pf_word == 3'd4));
+  end
 
   // summarize the pool
   always_comb begin
@@ -281,6 +421,17 @@ module rdoq_sched #(
     end
   end
 
+  // Count a new job a cycle late, which is early enough because its store
+  // cannot finish before the next beat.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      added_valid <= 1'b0;
+    end else begin
+      added_valid <= add_valid;
+    end
+    added_store <= add_store;
+  end
+
   // count held jobs of each store
   always_ff @(posedge clk) begin
     for (int s = 0; s < 6; s++) begin
@@ -288,7 +439,7 @@ module rdoq_sched #(
         store_count[s] <= 7'd0;
       end else begin
         store_count[s] <= store_count[s]
-                        + {6'd0, add_valid && (add_store == 3'(s))}
+                        + {6'd0, added_valid && (added_store == 3'(s))}
                         - {6'd0, retire_a_valid && (retire_a_store == 3'(s))}
                         - {6'd0, retire_b_valid && (retire_b_store == 3'(s))};
       end
@@ -297,53 +448,44 @@ module rdoq_sched #(
 
   // decide the next step of one slot
   always_comb begin
-    width_last  = 3'((4'd1 << job_log2w[decide]) - 4'd1);
-    height_last = 3'((4'd1 << job_log2h[decide]) - 4'd1);
-    sb_last     = (sb_x[decide] == width_last) && (sb_y[decide] == height_last);
-    part_last   = step_part_last(diag[decide], part[decide]);
+    sb_last     = look_sb_last;
+    part_last   = look_part_last;
 
-    issue_diag      = busy[decide] && !diags_done[decide] && held[decide] && (job_started[decide] || table_ready[decide]);
-    issue_zero      = busy[decide] && diags_done[decide];
-    last_diag_issue = issue_diag && (diag[decide] == 3'd6);
+    issue_diag      = view_busy && !view_done && view_held && (view_started || view_table_ready);
+    issue_zero      = view_busy && view_done;
+    last_diag_issue = issue_diag && (view_diag == 3'd6);
     job_end         = issue_zero && sb_last;
-    promote         = next_valid[decide] && (job_end || !busy[decide]);
+    promote         = view_next_valid && (job_end || !view_busy);
 
-    want_next    = !next_valid[decide] && (!busy[decide] || job_started[decide]);
-    lookup_same  = want_next && busy[decide] && !job_last[decide];
+    want_next    = !view_next_valid && (!view_busy || view_started);
+    lookup_same  = look_same;
 
     // Claim the next store only in the last subblock of the last job, because an earlier claim holds a loaded store
     // away from an idle slot for a whole job. One subblock still leaves time for the table prefetch and first read.
-    lookup_claim = want_next && (!busy[decide] || (job_last[decide] && sb_last)) && loaded_any;
+    lookup_claim = want_next && (!view_busy || (view_job_last && sb_last)) && look_head;
     claim        = lookup_claim;
-    lookup_record = lookup_same ? job_next[decide] : store_first[loaded_head];
-    lookup_store  = lookup_same ? job_store[decide] : loaded_head;
+    lookup_record = look_record;
+    lookup_store  = look_store;
 
     // read the subblock that starts next
-    read_free = !held[decide] && (read_shift[decide] == 2'd0) && !request[decide];
-    if (!diags_done[decide] && !last_diag_issue) begin
+    read_free = !view_held && view_read_idle && !view_request;
+    if (!view_done && !last_diag_issue) begin
       target_valid = 1'b1;
-      target_store = job_store[decide];
-      target_word  = job_base[decide] + sb_index[decide];
+      target_store = residual_store;
+      target_word  = view_word;
     end else if (!sb_last) begin
       target_valid = 1'b1;
-      target_store = job_store[decide];
-      target_word  = job_base[decide] + sb_index[decide] + 6'd1;
+      target_store = residual_store;
+      target_word  = view_word_next;
     end else begin
-      target_valid = next_valid[decide];
-      target_store = next_store[decide];
-      target_word  = next_base[decide];
+      target_valid = view_next_valid;
+      target_store = view_next_store;
+      target_word  = view_next_base;
     end
-    read_set = busy[decide] && (last_diag_issue || read_free) && target_valid;
+    read_set = view_busy && (last_diag_issue || read_free) && target_valid;
 
-    // step the subblock scan
-    next_diagonal = {1'b0, sb_x[decide]} + {1'b0, sb_y[decide]} + 4'd1;
-    if ((sb_y[decide] != 3'd0) && (sb_x[decide] != width_last)) begin
-      advance_x = sb_x[decide] + 3'd1;
-      advance_y = sb_y[decide] - 3'd1;
-    end else begin
-      advance_y = (next_diagonal > {1'b0, height_last}) ? height_last : next_diagonal[2:0];
-      advance_x = 3'(next_diagonal - {1'b0, advance_y});
-    end
+    advance_x = view_advance_x;
+    advance_y = view_advance_y;
   end
 
   // count steps lost by an idle slot
@@ -351,7 +493,7 @@ module rdoq_sched #(
     if (reset) begin
       event_wait <= 1'b0;
     end else begin
-      event_wait <= !busy[decide] && !next_valid[decide] && !loaded_any && any_loading;
+      event_wait <= !view_busy && !view_next_valid && !loaded_any && any_loading;
     end
   end
 
@@ -367,18 +509,18 @@ module rdoq_sched #(
   always_ff @(posedge clk) begin
     step_slot      <= decide;
     step_zero      <= issue_zero;
-    step_diag      <= diag[decide];
-    step_part      <= part[decide];
-    step_job_start <= issue_diag && !job_started[decide];
-    step_sb_first  <= issue_diag && (diag[decide] == 3'd0) && !part[decide];
-    step_sb_scan0  <= sb_index[decide] == 6'd0;
+    step_diag      <= view_diag;
+    step_part      <= view_part;
+    step_job_start <= issue_diag && !view_started;
+    step_sb_first  <= issue_diag && (view_diag == 3'd0) && !view_part;
+    step_sb_scan0  <= view_scan0;
     step_job_last  <= job_end;
-    step_sx        <= sb_x[decide];
-    step_sy        <= sb_y[decide];
-    step_log2w     <= job_log2w[decide];
-    step_log2h     <= job_log2h[decide];
-    step_tag       <= {job_record[decide], job_store[decide], job_base[decide] + sb_index[decide]};
-    step_job_id    <= job_id[decide];
+    step_sx        <= view_x;
+    step_sy        <= view_y;
+    step_log2w     <= view_log2w;
+    step_log2h     <= view_log2h;
+    step_tag       <= {view_record, residual_store, view_word};
+    step_job_id    <= view_id;
   end
 
   // load the residual word of a diagonal step
@@ -390,7 +532,7 @@ module rdoq_sched #(
   );
 
   always_ff @(posedge residual_clk) begin
-    step_residual <= store_read_data[job_store[decide]];
+    step_residual <= store_read_data[residual_store];
   end
 
   // update the deciding slot
@@ -403,7 +545,7 @@ module rdoq_sched #(
         diags_done[n]  <= 1'b0;
         diag[n]        <= 3'd0;
         part[n]        <= 1'b0;
-      end else if (decide == 2'(n)) begin
+      end else if (decide_hot[n]) begin
         if (issue_diag) begin
           job_started[n] <= 1'b1;
           if (!part_last) begin
@@ -454,13 +596,13 @@ module rdoq_sched #(
           next_valid[n]  <= 1'b1;
           next_store[n]  <= lookup_store;
           next_record[n] <= lookup_record;
-          next_id[n]     <= record_id[lookup_record];
-          next_table[n]  <= record_table[lookup_record];
-          next_log2w[n]  <= record_log2w[lookup_record];
-          next_log2h[n]  <= record_log2h[lookup_record];
-          next_base[n]   <= record_base[lookup_record];
-          next_last[n]   <= lookup_record == store_last[lookup_store];
-          next_next[n]   <= record_next[lookup_record];
+          next_id[n]     <= look_id;
+          next_table[n]  <= look_table;
+          next_log2w[n]  <= look_log2w;
+          next_log2h[n]  <= look_log2h;
+          next_base[n]   <= look_base;
+          next_last[n]   <= look_last;
+          next_next[n]   <= look_next;
         end
       end
     end
@@ -487,7 +629,7 @@ module rdoq_sched #(
         if (request_grant[n]) begin
           request[n] <= 1'b0;
         end
-        if (decide == 2'(n)) begin
+        if (decide_hot[n]) begin
           if (last_diag_issue) begin
             held[n] <= 1'b0;
           end
@@ -604,7 +746,7 @@ module rdoq_sched #(
           fetching[n]    <= 1'b0;
           table_ready[n] <= 1'b1;
         end
-        if ((decide == 2'(n)) && issue_diag && !job_started[n]) begin
+        if ((decide_hot[n]) && issue_diag && !job_started[n]) begin
           table_ready[n] <= 1'b0;
         end
       end

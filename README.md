@@ -82,4 +82,5 @@ is the project's sign-off and is needed to run the checks.
 - `doc/interface.rst`: ports, bus formats, registers and ordering rules.
 - `doc/floorplan.rst`: floorplan, pins and power grid with their derivations.
 - `doc/design_review.rst`: the plan review findings and what covers each.
+- `doc/integration.rst`: what the chip must do around the block: clocks, chain schedule, credits, mode decision, IR split.
 - `runs/`: the runs table and a record of each run that decided something.
