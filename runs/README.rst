@@ -74,3 +74,14 @@ Hold is not timed before the clock tree. A record of each run that decided somet
      - not routed
      - 30,064
      - r04_placement.rst
+   * - r05
+     - 76b95ef
+     - detailed placement
+     - 123,460
+     - -91.2
+     - -3,969
+     - not timed
+     - not routed
+     - not routed
+     - 30,431
+     - r05_control_pipelining.rst

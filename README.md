@@ -7,35 +7,35 @@ and cost to the mode decision, which emits or drops the levels. Twelve instances
 
 ![Layout after global placement](runs/layout.png)
 
-The picture shows the placement density of run r04 (commit 9034346) after detailed placement: the six stores in
+The picture shows the placement density of run r05 (commit 76b95ef) after detailed placement: the six stores in
 two columns with their pins facing the central band, the two rate-table register files at the center, the chained
 pins along the north and south edges and the M7 supply straps.
 
 ## Targets and results
 
-Figures come from commit 9034346 unless a row says otherwise: the bench and mutants from `signoff run
-signoff/rdoq.toml --only lock,design,bench,mutants`, layout figures from run r04 (`runs/`). The block is **not
+Figures come from commit 76b95ef unless a row says otherwise: the bench and mutants from `signoff run
+signoff/rdoq.toml --only lock,design,bench,mutants`, layout figures from run r05 (`runs/`). The block is **not
 signed off**: the clock tree, routing and the full sign-off have not been run yet.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Compute clock, setup at SS | 841.75 ps, WNS >= -42 ps after placement | WNS -390.2 ps, TNS -489.5 ns (before repair_timing) | r04 |
-| Decision loop stages D1 to D4 | about 650 ps of logic | worst slack -89.7, -1.9, +6.4, +24.8 ps | r04 |
-| Register clock | 4.0 ns | no failing endpoint on reg_clk | r04 |
-| Uncertainty and derates | 25 ps setup, 8 ps hold, 5% OCV | in both SDCs; `signoff --early` sdc 21 of 21 | CI run of 9034346 |
-| Port budgets (md, chain, register port) | 547, 295 (521.75 outside), 1,700 ps | in the SDC from the mean arrival; not timed with a tree | CI run of 9034346 |
+| Compute clock, setup at SS | 841.75 ps, WNS >= -42 ps after placement | WNS -91.2 ps, TNS -4.0 ns, 139 endpoints (before repair_timing) | r05 |
+| Decision loop stages D1 to D4 | about 650 ps of logic | worst slack -54.1, +2.9, +38.0, -38.8 ps | r05 |
+| Register clock | 4.0 ns | no failing endpoint in the register port | r05 |
+| Uncertainty and derates | 25 ps setup, 8 ps hold, 5% OCV | in both SDCs; `signoff --early` sdc 21 of 21 | clean-clone `make ci` of 9034346 |
+| Port budgets (md, chain, register port) | 547, 295 (521.75 outside), 1,700 ps | in the SDC from the mean arrival; 6 chain and 5 md outputs miss with ideal clocks | r05 |
 | Clock insertion and skew | 350 ps, 80 ps | no tree built | none |
-| SLVT share | at most 32% of cells | 10.3% (12,479 of 120,887) before repair_timing | r04 |
-| Starting utilization | 54% | 53.94% (core 282.69 x 188.46 um) | r04 |
-| Aspect ratio | 1.5:1, long edges north and south | 1.50 | r04 |
-| Chained pins | same layer and x north and south | 430 pairs on M5, checked | r04 (`check_floorplan.py`) |
+| SLVT share | at most 32% of cells | 8.5% (10,524 of 123,460) before repair_timing | r05 |
+| Starting utilization | 54% | 54.03% (core 284.31 x 189.54 um) | r05 |
+| Aspect ratio | 1.5:1, long edges north and south | 1.50 | r05 |
+| Chained pins | same layer and x north and south | 430 pairs on M5, checked by `check_floorplan.py` | clean-clone `make ci` of 9034346 |
 | Routing layers | M1 to M7 | flow settings M2 to M7, nothing on M8 or M9 | not routed |
 | Static IR drop | 3% | not run | none |
 | Throughput | block_cycles x lanes <= 2,048 | 704 x 2 = 1,408; small blocks 0.697 coefficients a lane a cycle | bench |
 | Bench | every run passes | 10 of 10 runs, 14 of 14 items | bench |
-| Mutants | 26 of 30 and 14 of 20 | 28 of 30, 19 of 20 | CI run of 9034346 |
-| Cells | about 50,000 planned | 116,102 after synthesis at LANES=2 (146,981 at LANES=4) | r04, r01 |
-| Scan chains | 8, 0 to 6 on clk, 7 on reg_clk | 8 stitched: 4,133 to 4,138 flops on each clk chain, 83 on chain 7 | r04 |
+| Mutants | 26 of 30 and 14 of 20 | 29 of 30, 19 of 20 | signoff mutants on 76b95ef |
+| Cells | about 50,000 planned | 118,694 after synthesis and 123,460 placed at LANES=2 (146,981 at LANES=4 in r01) | r05, r01 |
+| Scan chains | 8, 0 to 6 on clk, 7 on reg_clk | 8 stitched: 4,242 to 4,244 flops on each clk chain, 83 on chain 7 | r05 |
 
 ## Status
 
@@ -46,17 +46,25 @@ tree, the floorplan, pins and power grid as scripts; CI (`make ci`), which passe
 
 Open:
 
-- Setup timing after placement misses by 390 ps. The decision loop is within 90 ps; almost all failing endpoints
-  are in the control units (intake 1,768, scheduler 713, emission 36), led by the scheduler's record lookup.
-- The cell count is 2.3 times the plan's estimate at the smallest allowed LANES (`runs/r01_first_synthesis.rst`).
-- Clock tree, routing, GDS, the full sign-off run and the hand-off views are not built.
-- Two mutants survive. In the scheduler, a store read refused during any level write-back (`rdoq_sched.sv`,
-  `request_grant`) only delays a slot's first read from idle by four cycles, which the specification gives no
-  figure for. In the subblock sums, the fold-only term of a slot's clock-gate enable is reached only when the
-  zeroing step is separated from the subblock's last diagonal step, which the scheduler never does.
+- Setup timing after detailed placement misses by 91 ps (139 endpoints), against the -42 ps allowed before the
+  clock tree. The rest is spread over the first loop stage, the zeroing decision, a few scheduler and emission
+  registers and some chain and mode-decision outputs (`runs/r05_control_pipelining.rst`). `make place_repair`
+  (`repair_timing`) has not finished a pass on this design within the time it was given.
+- The cell count is 2.4 times the plan's estimate at the smallest allowed LANES (`runs/r01_first_synthesis.rst`).
+  The locked limits plan 100,000 cells, twice the requirements' estimate; this is listed in `signoff/pending`.
+- Clock tree, routing, GDS, the full sign-off run, the project's own sign-off scripts (scan shift simulation,
+  four-state simulation, clock and chain checks) and the hand-off views are not built.
+- Surviving mutants, each still without a port-level test: in the neighbor state, a coded-subblock flag of one
+  row segment of one slot held at 1 (a case with larger blocks and zeroed subblocks in every slot and row should
+  show it); in the subblock sums, the fold-only term of a slot's clock-gate enable, reached only when the zeroing
+  step is separated from the subblock's last diagonal step, which the scheduler never does; in an earlier draw, a
+  store read refused during any level write-back, which only delays a slot's first read from idle by four cycles,
+  a latency the specification does not give.
+- No bench case fills a store to exactly 64 words and then sends a header, the case in which the fit check used to
+  wrap. A claim can now wait one slot turn in rare cases, which is not counted in `WAIT_COUNT` and not checked.
 - Small-block throughput is 0.697 against an ideal 0.727 coefficients a lane a cycle, because levels leave in
-  decision order only from finished stores; it meets the goal of 0.5.
-- `make ci` takes about 40 minutes, not 20: synthesis takes 8 and the early sign-off 5.
+  decision order only from finished stores. It meets the goal of 0.5.
+- `make ci` takes about 40 minutes, not 20.
 
 ## Using the repository
 
