@@ -85,3 +85,14 @@ Hold is not timed before the clock tree. A record of each run that decided somet
      - not routed
      - 30,431
      - r05_control_pipelining.rst
+   * - r06
+     - 76b95ef
+     - placement repair
+     - 123,459
+     - -8.7
+     - -32.7
+     - not timed
+     - not routed
+     - not routed
+     - 30,431 before repair
+     - r06_place_repair.rst

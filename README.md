@@ -14,18 +14,18 @@ pins along the north and south edges and the M7 supply straps.
 ## Targets and results
 
 Figures come from commit 76b95ef unless a row says otherwise: the bench and mutants from `signoff run
-signoff/rdoq.toml --only lock,design,bench,mutants`, layout figures from run r05 (`runs/`). The block is **not
+signoff/rdoq.toml --only lock,design,bench,mutants`, layout figures from runs r05 and r06 (`runs/`). The block is **not
 signed off**: the clock tree, routing and the full sign-off have not been run yet.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Compute clock, setup at SS | 841.75 ps, WNS >= -42 ps after placement | WNS -91.2 ps, TNS -4.0 ns, 139 endpoints (before repair_timing) | r05 |
-| Decision loop stages D1 to D4 | about 650 ps of logic | worst slack -54.1, +2.9, +38.0, -38.8 ps | r05 |
-| Register clock | 4.0 ns | no failing endpoint in the register port | r05 |
+| Compute clock, setup at SS | 841.75 ps, WNS >= -42 ps after placement | WNS -8.7 ps, TNS -32.7 ps, 10 endpoints after repair_timing (-91.2 ps before) | r06 |
+| Decision loop stages D1 to D4 | about 650 ps of logic | worst slack -1.6, +1.1, +35.0, +2.4 ps | r06 |
+| Register clock | 4.0 ns | no failing endpoint in the register port | r06 |
 | Uncertainty and derates | 25 ps setup, 8 ps hold, 5% OCV | in both SDCs; `signoff --early` sdc 21 of 21 | clean-clone `make ci` of 9034346 |
-| Port budgets (md, chain, register port) | 547, 295 (521.75 outside), 1,700 ps | in the SDC from the mean arrival; 6 chain and 5 md outputs miss with ideal clocks | r05 |
+| Port budgets (md, chain, register port) | 547, 295 (521.75 outside), 1,700 ps | in the SDC from the mean arrival; one md output misses with ideal clocks | r06 |
 | Clock insertion and skew | 350 ps, 80 ps | no tree built | none |
-| SLVT share | at most 32% of cells | 8.5% (10,524 of 123,460) before repair_timing | r05 |
+| SLVT share | at most 32% of cells | 8.6% (10,601 of 123,459) | r06 |
 | Starting utilization | 54% | 54.03% (core 284.31 x 189.54 um) | r05 |
 | Aspect ratio | 1.5:1, long edges north and south | 1.50 | r05 |
 | Chained pins | same layer and x north and south | 430 pairs on M5, checked by `check_floorplan.py` | clean-clone `make ci` of 9034346 |
@@ -42,14 +42,14 @@ signed off**: the clock tree, routing and the full sign-off have not been run ye
 Closed: the specification, interface and review table; the reference model and the generated bench cases; the
 RTL at LANES=2 and its self-checking bench, which passes all ten runs against the model; constraints for the
 functional and shift modes; the flow through detailed placement with the scan swap and stitch, the scan-enable
-tree, the floorplan, pins and power grid as scripts; CI (`make ci`), which passes on a clean clone.
+tree, the floorplan, pins and power grid as scripts; placed setup timing at SS within the -42 ps allowed before
+the clock tree (r06); CI (`make ci`), which passes on a clean clone.
 
 Open:
 
-- Setup timing after detailed placement misses by 91 ps (139 endpoints), against the -42 ps allowed before the
-  clock tree. The rest is spread over the first loop stage, the zeroing decision, a few scheduler and emission
-  registers and some chain and mode-decision outputs (`runs/r05_control_pipelining.rst`). `make place_repair`
-  (`repair_timing`) has not finished a pass on this design within the time it was given.
+- Setup timing after placement and repair is 8.7 ps short on 10 endpoints (scheduler, one decision register, one
+  md output), within the -42 ps allowed before the clock tree (`runs/r06_place_repair.rst`). Hold and the fast
+  corner are not timed yet. `repair_timing` takes about 35 minutes on this design.
 - The cell count is 2.4 times the plan's estimate at the smallest allowed LANES (`runs/r01_first_synthesis.rst`).
   The locked limits plan 100,000 cells, twice the requirements' estimate; this is listed in `signoff/pending`.
 - Clock tree, routing, GDS, the full sign-off run, the project's own sign-off scripts (scan shift simulation,
