@@ -77,8 +77,9 @@ byte-for-byte check of the bench cases, the flow through global placement, the f
 grid checks, `signoff run --early` on the placed database, and the floorplan and scan target check with its
 bad-input runs. `.ci/run` installs what these need and calls it.
 
-Other targets: `make synth`, `make floorplan`, `make global_place`, `make place` build the block stage by stage
-under `build/rdoq/` (a stage reruns only when the content of its inputs changes). `LANES` (2 to 4, default 2)
+Other targets: `make synth`, `make floorplan`, `make global_place`, `make place` and `make place_repair` build
+the block stage by stage under `build/rdoq/` (a stage reruns only when the content of its inputs changes), and
+`make report-paths` prints the worst path into each decision stage and the SLVT share. `LANES` (2 to 4, default 2)
 and `NUM_CORES` are make variables.
 
 Tools: OpenROAD and ORFS, Yosys with the slang front end, Verilator, Python 3 and the `signoff` command, which
