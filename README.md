@@ -5,7 +5,7 @@ Oland-RDOQ is the transform-skip rate-distortion quantizer of a VVC encoder, har
 each coefficient's level against a rate table captured per coding unit, and returns each block's rate, distortion
 and cost to the mode decision, which emits or drops the levels. Twelve instances are abutted in two columns of six.
 
-![Layout after global placement](runs/layout.png)
+![Placement density of run r05](runs/layout.png)
 
 The picture shows the placement density of run r05 (commit 76b95ef) after detailed placement: the six stores in
 two columns with their pins facing the central band, the two rate-table register files at the center, the chained
