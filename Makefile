@@ -38,7 +38,7 @@ GLOBAL_PLACE_INPUTS = $(STAMPS)/floorplan.sha flow/setup.tcl flow/scan_stitch.tc
 DETAIL_PLACE_INPUTS = $(STAMPS)/global_place.sha
 PLACE_REPAIR_INPUTS = $(STAMPS)/place.sha flow/place_repair.tcl
 GRT_INPUTS = $(STAMPS)/cts.sha flow/fastroute.tcl
-ROUTE_INPUTS = $(STAMPS)/grt.sha
+ROUTE_INPUTS = $(STAMPS)/grt.sha flow/route_gcells.tcl
 FINAL_INPUTS = $(STAMPS)/route.sha
 CTS_INPUTS = $(STAMPS)/place_repair.sha flow/cts_stage.tcl flow/scan_reorder.tcl flow/cts.tcl flow/rdoq.flow.sdc constraints/rdoq.func.sdc
 
@@ -91,7 +91,7 @@ $(STAMPS)/grt.sha: $(STAMPS)/cts.sha FORCE
 
 $(STAMPS)/route.sha: $(STAMPS)/grt.sha FORCE
 	@$(STAGE) --name route --stamp $@ --inputs $(ROUTE_INPUTS) --outputs $(RESULTS)/5_route.odb -- \
-		$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+		$(ORFS) PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/route_gcells.tcl do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Write the final database, DEF, netlist and parasitics, then stream the GDS
 $(STAMPS)/final.sha: $(STAMPS)/route.sha FORCE
@@ -171,11 +171,13 @@ OWN_CHECKS = check-power-sources check-power-sources-bad scan-sim scan-sim-bad x
 	check-clock-bad check-slvt-bad check-utilization-bad check-pins-bad check-chain-paths-bad
 
 SIGNOFF_LOG = $(BUILD)/signoff.log
+SIGNOFF_JOBS ?= 8
+OWN_JOBS ?= 6
 
 signoff: final
 	@echo "== signoff: signoff run, output in $(SIGNOFF_LOG), and the own checks beside it"
 	@mkdir -p $(BUILD)
-	@{ signoff run signoff/rdoq.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) > $(SIGNOFF_LOG) 2>&1; echo $$? > $(SIGNOFF_LOG).status; } & \
+	@{ signoff run signoff/rdoq.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOG) 2>&1; echo $$? > $(SIGNOFF_LOG).status; } & \
 	own=0; $(MAKE) --no-print-directory own-checks || own=1; \
 	wait; \
 	echo "== signoff: signoff run output"; cat $(SIGNOFF_LOG); \
@@ -183,7 +185,7 @@ signoff: final
 
 own-checks:
 	@echo "== own checks: $(OWN_CHECKS)"
-	@$(MAKE) --no-print-directory -k -j 8 --output-sync=target $(OWN_CHECKS) && echo "== own checks: all passed" || \
+	@$(MAKE) --no-print-directory -k -j $(OWN_JOBS) --output-sync=target $(OWN_CHECKS) && echo "== own checks: all passed" || \
 		{ echo "== own checks: FAILED, see the targets marked Error above"; exit 1; }
 
 ci:
