@@ -3,7 +3,9 @@ Runs
 
 Each row is one run of the flow on the full design. WNS and TNS are setup figures at the slow corner (SS) in
 functional mode, from the flow's own report at the stage reached: with placement parasitics and ideal clocks up
-to placement repair, with propagated clocks after the tree, and with global-route parasitics at global routing.
+to placement repair, with propagated clocks after the tree, and with global-route parasitics at global routing, and from the sign-off command with extracted parasitics once
+routed. ``runs/signoff.csv`` holds the main figures of the last full sign-off run; it is written by
+``signoff run --record``.
 Hold is not timed before the clock tree. A record of each run that decided something is in this folder.
 
 The RTL is frozen at commit 76b95ef: every run from r05 on uses it, and a later change needs a reason from a
@@ -122,3 +124,14 @@ report, a review or a failing test.
      - not routed (out of memory at 48 GB)
      - 22,472
      - r08_first_full_pass.rst
+   * - r09
+     - 9ff4535 (RTL of 76b95ef)
+     - GDS and the whole sign-off (FAIL: rtl, ir, slack, clocks, electrical)
+     - 138,373 placed
+     - -51.6 (sign-off, routed)
+     - -2,437
+     - -30.1 ps at FF, 61 endpoints
+     - 0
+     - 0 router markers; drc clean outside the stock rules
+     - 22,311
+     - r09_routed_signoff.rst
