@@ -348,10 +348,19 @@ buffer_pin clk $root_inputs clk_pin
 # Wire lengths differ from net to net, so a driver whose loads see the clock well ahead of the latest takes a
 # slower cell of the same function, one step at a time, as long as the slew at its loads stays low. This brings the
 # mean arrival close to the latest one, which keeps the port registers near the mean.
-set slew_limit 60.0
+# The slew limits are on the placement estimate and hold sign-off's 60 ps clock-pin limit at TT after routing. In
+# run r13 the routed slew at SS came to 1.12 to 1.51 times the estimate on the leaf nets (41 registers on a
+# BUFx10 leaf: 49.6 ps estimated, 74.7 routed) and 1.18 to 1.22 times on the branch nets, and TT read 0.89 times
+# SS. The tuning took cells up to the old single limit of 60 ps, and 21 clock pins then read 60.1 to 66.7 ps at TT.
+# A routed SS slew of at most 67 ps at the worst ratios gives 44 ps on the leaves and 55 on the branches, each
+# taken 2 ps lower.
+set leaf_slew_limit 42.0
+set branch_slew_limit 53.0
 set slower {
   BUFx24_ASAP7_75t_SL BUFx24_ASAP7_75t_L
-  BUFx24_ASAP7_75t_L BUFx10_ASAP7_75t_L
+  BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+  BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+  BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L
   ICGx8DC_ASAP7_75t_SL ICGx8DC_ASAP7_75t_L
   ICGx8DC_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L
   ICGx6p67DC_ASAP7_75t_L ICGx5p33DC_ASAP7_75t_L
@@ -371,7 +380,7 @@ proc load_timing {driver} {
   return [list $latest $slew]
 }
 
-proc slow_early {inputs window name} {
+proc slow_early {inputs window name slew_limit} {
   set timings [lsort -real -index 0 [lmap input $inputs {
     set driver [$input getInst]
     list [lindex [load_timing $driver] 0] $driver
@@ -386,7 +395,7 @@ proc slow_early {inputs window name} {
       set previous [$driver getMaster]
       $driver swapMaster [[ord::get_db] findMaster [dict get $::slower [$previous getName]]]
       lassign [load_timing $driver] arrival slew
-      if {$slew > $::slew_limit || $arrival > $latest - 3.0} {
+      if {$slew > $slew_limit || $arrival > $latest - 3.0} {
         $driver swapMaster $previous
         break
       }
@@ -399,8 +408,8 @@ proc slow_early {inputs window name} {
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-slow_early $branch_inputs 15.0 "branches"
-slow_early $leaf_inputs 20.0 "leaves"
+slow_early $branch_inputs 15.0 "branches" $branch_slew_limit
+slow_early $leaf_inputs 20.0 "leaves" $leaf_slew_limit
 
 # Mean clock arrival at the ungated registers
 proc register_mean {} {
@@ -414,13 +423,14 @@ proc register_mean {} {
 
 # Give each driver the cell of its list whose loads' arrival comes nearest to target ps
 proc tune_to_target {drivers masters target name} {
+  set slew_limit $::leaf_slew_limit
   set worst 0.0
   foreach driver $drivers {
     set best_error 1e9
     foreach master $masters {
       $driver swapMaster [[ord::get_db] findMaster $master]
       lassign [load_timing $driver] arrival slew
-      if {$slew > $::slew_limit} continue
+      if {$slew > $slew_limit} continue
       set error [expr {abs($arrival - $target)}]
       if {$error < $best_error} {
         set best_error $error
