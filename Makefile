@@ -105,10 +105,19 @@ $(STAMPS)/grt.sha: $(STAMPS)/cts.sha FORCE
 # setup 15 ps worse than sign-off and hold within 6 ps, so the small margins cover the difference.
 ROUTE_MARGINS = ROUTE_SETUP_MARGIN=5 ROUTE_HOLD_MARGIN=5 ROUTE_SLEW_MARGIN=10 ROUTE_CAP_MARGIN=5
 
+# Should the repair after routing stop the session, the routed database that it saved first goes on, and
+# $(ROUTE_REPAIR_FAILED) says so; the stage's log and the run record then name the block as unrepaired.
+ROUTE_REPAIR_FAILED = $(RESULTS)/route_repair_failed.txt
+
 $(STAMPS)/route.sha: $(STAMPS)/grt.sha FORCE
 	@$(STAGE) --name route --stamp $@ --inputs $(ROUTE_INPUTS) --settings $(ROUTE_MARGINS) --outputs $(RESULTS)/5_route.odb -- \
-		$(ORFS) PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/route_gcells.tcl POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/route_repair.tcl \
-		$(FITTED_RC) $(ROUTE_MARGINS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+		bash -c 'rm -f $(RESULTS)/5_2_route_unrepaired.odb $(ROUTE_REPAIR_FAILED); \
+		if ! $(ORFS) PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/route_gcells.tcl POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/route_repair.tcl \
+			$(FITTED_RC) $(ROUTE_MARGINS) do-5_2_route; then \
+			test -s $(RESULTS)/5_2_route_unrepaired.odb || exit 1; \
+			echo "route: the repair after routing stopped the routing session; the routed database saved before the repair goes on, unrepaired" | tee $(ROUTE_REPAIR_FAILED); \
+			cp $(RESULTS)/5_2_route_unrepaired.odb $(RESULTS)/5_2_route.odb; \
+		fi && $(ORFS) $(FITTED_RC) do-5_3_fillcell do-5_route do-5_route.sdc'
 
 # Write the final database, DEF, netlist and parasitics, then stream the GDS
 $(STAMPS)/final.sha: $(STAMPS)/route.sha FORCE

@@ -91,7 +91,11 @@ dict for {name net} $touched {
 }
 puts "route_repair: $changed cells new, resized or moved, [dict size $touched] nets to route again"
 
-# Route the changed nets
+# Estimate every net from placement again, then route the changed nets
+# The changed nets still carried the extraction's networks, built for their old pins, when the router's
+# incremental update recalculated their delays, and run r16's session stopped there with signal 11 (the crash
+# family of OpenROAD issue 11178). A fresh estimate gives every net a network of its present pins.
+estimate_parasitics -placement
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_repair_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_repair.log \
   -verbose 1
