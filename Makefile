@@ -41,7 +41,7 @@ DETAIL_PLACE_INPUTS = $(STAMPS)/global_place.sha
 PLACE_REPAIR_INPUTS = $(STAMPS)/place.sha flow/place_repair.tcl flow/chain_registers.tcl flow/wire_rc.tcl
 GRT_INPUTS = $(STAMPS)/cts.sha flow/fastroute.tcl flow/wire_rc.tcl
 ROUTE_INPUTS = $(STAMPS)/grt.sha flow/route_gcells.tcl flow/route_repair.tcl flow/wire_rc.tcl
-FINAL_INPUTS = $(STAMPS)/eco.sha flow/wire_rc.tcl
+FINAL_INPUTS = $(STAMPS)/route.sha flow/wire_rc.tcl
 CTS_INPUTS = $(STAMPS)/place_repair.sha flow/wire_rc.tcl flow/cts_stage.tcl flow/clock_tree.tcl flow/scan_reorder.tcl flow/cts.tcl flow/rdoq.flow.sdc constraints/rdoq.func.sdc
 
 .PHONY: ci-flow synth floorplan global_place place place_repair cts grt route eco final signoff own-checks check-power-sources check-power-sources-bad report-paths ci-place check-flow check-floorplan check-floorplan-bad check-log-bad ci cases-check model-test \
@@ -121,7 +121,10 @@ $(STAMPS)/route.sha: $(STAMPS)/grt.sha FORCE
 		fi && $(ORFS) $(FITTED_RC) do-5_3_fillcell do-5_route do-5_route.sdc'
 
 # Threshold-voltage swaps on the routed block, which need no routing (flow/route_eco.tcl)
-# The stage reads the filled database of the route stage and writes the one that the final stage reads.
+# The stage reads the filled database of the route stage and writes 5_4_route_eco.odb beside it. It is not a
+# step of the flow: in run r18 its database, written on, gave a GDS that missed 19 M2 shapes of the database
+# (sign-off lvs, gds/wires; 23 "Joining path" warnings of the GDS merge against none before), whose cause was not
+# found. The final stage reads the route stage's database.
 ECO_MARGINS = ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=2
 
 $(STAMPS)/eco.sha: $(STAMPS)/route.sha FORCE
@@ -130,7 +133,7 @@ $(STAMPS)/eco.sha: $(STAMPS)/route.sha FORCE
 		$(ORFS) $(FITTED_RC) $(ECO_MARGINS) run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_4_route_eco
 
 # Write the final database, DEF, netlist and parasitics, then stream the GDS
-$(STAMPS)/final.sha: $(STAMPS)/eco.sha FORCE
+$(STAMPS)/final.sha: $(STAMPS)/route.sha FORCE
 	@$(STAGE) --name final --stamp $@ --inputs $(FINAL_INPUTS) \
 		--outputs $(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/6_final.gds -- \
 		bash -c '$(ORFS) $(FITTED_RC) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report && $(ORFS) do-gds'

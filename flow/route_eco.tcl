@@ -4,6 +4,8 @@
 # legalization and no routing, the wires stay as routed, and only the GDS changes. The repair in the routing
 # session stops that session at the incremental global route (runs r16 and r18), so the remaining setup, hold
 # and slew misses are mended here by swaps alone, on the extraction of the routed block at SS and FF.
+# The result is 5_4_route_eco.odb, which the flow does not read: in run r18 the GDS streamed from it missed 19 M2
+# shapes of the database.
 # Clock-network cells are never swapped, so the clock tree is as routed.
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -145,4 +147,3 @@ puts "route_eco: $swaps swaps in all"
 report_state "after the swaps, on the same wires"
 
 write_db $::env(RESULTS_DIR)/5_4_route_eco.odb
-write_db $::env(RESULTS_DIR)/5_route.odb

@@ -212,3 +212,25 @@ report, a review or a failing test.
      - 0 router markers; drc 0 V1.S.2 markers
      - 21,310
      - r13_placement_chain_signoff.rst
+   * - r16
+     - 9fef08d (trial branch)
+     - detailed routing of r13's global route and the repair after it, which stopped the session (signal 11)
+     - 129,448 as routed
+     - -34.7 routed (flow extraction); +11.4 after repair, before rerouting
+     - -810.3 routed
+     - -3.0 ps routed; +0.8 ps after repair
+     - 0
+     - 0 router violations
+     - not written
+     - r16_r17_repair_tree_slew.rst
+   * - r17
+     - d2dafd6 (trial branch)
+     - tree stage on r13's placement with the tuning slew limits
+     - not counted
+     - +2.3 after the tree stage
+     - 0
+     - +9.2 ps after the tree stage (5,848 buffers)
+     - not routed
+     - not routed
+     - not counted
+     - r16_r17_repair_tree_slew.rst
