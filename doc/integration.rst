@@ -24,7 +24,7 @@ the store inputs hold margin. The floorplan document gives the delay budget of e
 ``reg_clk`` drives a pin buffer and one level of leaf buffers. The insertion delay that the chip must match is the
 mean arrival at the block's registers, which ``make check-clock`` gives for each run.
 
-.. list-table:: Clock arrival at the registers, run r13, routed (``make check-clock``)
+.. list-table:: Clock arrival at the registers, run r18, routed (``make check-clock``)
    :header-rows: 1
 
    * - Clock and corner
@@ -32,21 +32,21 @@ mean arrival at the block's registers, which ``make check-clock`` gives for each
      - Latest (insertion)
      - Skew
    * - ``clk`` at SS
-     - 291.8 ps
-     - 345.9 ps
-     - 76.5 ps
+     - 333.0 ps
+     - 389.3 ps (over the block's 350 ps target)
+     - 77.7 ps
    * - ``clk`` at FF
-     - 208.5 ps
-     - 253.4 ps
-     - 63.0 ps
+     - 246.7 ps
+     - 298.5 ps
+     - 70.2 ps
    * - ``reg_clk`` at SS
-     - 78.1 ps
-     - 88.0 ps
-     - 15.7 ps
+     - 78.8 ps
+     - 88.8 ps
+     - 15.5 ps
    * - ``reg_clk`` at FF
-     - 53.2 ps
-     - 60.4 ps
-     - 14.4 ps
+     - 53.5 ps
+     - 60.9 ps
+     - 14.3 ps
 
 ``rst_n`` and ``reg_rst_n`` are active low and asynchronous at the pins. Hold ``rst_n`` low for at least four
 ``clk`` cycles and ``reg_rst_n`` for at least four ``reg_clk`` cycles. In the shift mode both clocks run at 5.0 ns
@@ -99,11 +99,11 @@ what sign-off allows within one block. The stack is timed with the clock of ``no
 early. Note that the two trees share no path in the stack, so each tree's 5% derate adds its own spread on top of
 the 30 ps.
 
-Results of run r13
+Results of run r18
 ~~~~~~~~~~~~~~~~~~
 
-``make check-stack`` passed on the results of run r13 (``STACK_RESULTS`` set to that build's results). The worst
-seam paths, each with the ``north`` clock offset that makes it worst, are:
+``make check-stack`` passed in run r18's ``make signoff``. The worst seam paths, each with the ``north`` clock
+offset that makes it worst, are:
 
 .. list-table::
    :header-rows: 1
@@ -115,28 +115,30 @@ seam paths, each with the ``north`` clock offset that makes it worst, are:
      - ``north`` clock
    * - SS
      - setup
-     - 333.8 ps
+     - 364.5 ps
      - ``u_chain.job_n_data[91]`` of ``south`` to ``u_chain.tap_data[91]`` of ``north``
      - 30 ps early
    * - SS
      - hold
-     - 87.8 ps
-     - ``u_chain.job_n_tag[12]`` of ``south`` to ``u_chain.tap_tag[12]`` of ``north``
+     - 63.5 ps
+     - ``u_chain.job_n_tag[3]`` of ``south`` to ``u_chain.tap_tag[3]`` of ``north``
      - 30 ps late
    * - FF
      - setup
-     - 562.0 ps
+     - 572.8 ps
      - ``u_chain.job_n_data[91]`` of ``south`` to ``u_chain.tap_data[91]`` of ``north``
      - 30 ps early
    * - FF
      - hold
-     - 27.6 ps
-     - ``u_chain.job_n_tag[12]`` of ``south`` to ``u_chain.tap_tag[12]`` of ``north``
-     - 30 ps late
+     - 12.0 ps
+     - ``u_chain.lvl_s_data[4]`` of ``north`` to ``u_chain.level_in_data[4]`` of ``south``
+     - 30 ps early
 
-The level bus's worst hold at FF is 29.5 ps with ``north`` early. The hold margin at FF bounds the skew between
-instances, so the job bus would tolerate about 57 ps with ``north`` late. In run r11 the worst setup path started
-at ``lvl_s_tag[12]``, whose register sat 105 um from its pin; r13 places the chain output registers at their pins.
+The job bus's worst hold at FF is 13.2 ps with ``north`` late (``data[247]``). The hold margin at FF bounds the
+skew between instances: with 30 ps assumed, the level bus would tolerate about 42 ps with ``north`` early and the
+job bus about 43 ps with ``north`` late, so the 30 ps that the chip must hold leaves about 12 ps. In run r11 the worst setup path started
+at ``lvl_s_tag[12]``, whose register sat 105 um from its pin; r13 and later runs place the chain output registers at
+their pins.
 
 Credits and reset recovery
 --------------------------
@@ -171,7 +173,8 @@ The block's supply pins are its M7 straps, 0.544 um wide every 10.8 um, with one
 file. Nothing of the block is on M8 or M9. The
 chip's M8 straps are assumed every 21.6 um across the block, and the block's static IR drop of 3% of the supply is
 measured from the crossings of those straps with the block's M7 straps. The drop in the chip's own M8 and M9, and
-in its bumps, is the chip's budget and comes on top of the block's.
+in its bumps, is the chip's budget and comes on top of the block's. Run r18's sign-off measured the block's drop
+at 2.05% (12.9 mV) from those crossings.
 
 Pins
 ----
@@ -213,15 +216,17 @@ same file serves every corner, so a figure that rests on a memory is an estimate
 
 ``make check-liberty`` compares every arc of the three views with static timing of the routed netlist on its
 extracted SPEF at the view's corner, at the slews above and the loads of the functional SDC, and fails on a
-difference over 10 ps or an arc that it cannot pair. On run r13 the setup, hold and clock arrivals agree within
-0.01 ps and the late clock-to-output within 3.8 ps, but the check fails. Each view holds one clock-to-output table,
+difference over 10 ps or an arc that it cannot pair. On run r18 the setup, hold and clock arrivals agree within
+0.01 ps and the late clock-to-output within 3.7 ps, but the check fails. Each view holds one clock-to-output table,
 taken from late timing, and the early clock-to-output of the routed block is shorter by up to the figure below,
-so a hold check at the receiving side against the views is optimistic by that much. On run r11 every early delay
+so a hold check at the receiving side against the views is optimistic by that much. Early timing takes the low
+end of each cell pin's capacitance range in the cell libraries (a BUFx16f input: 1.64 against 2.25 fF), which a
+single table cannot carry. On run r11 every early delay
 at the SDC's loads was at least 94.7% of the view's figure (``csr_rdata[17]`` at SS), so an early cell derate of
-0.94 on the views covered the gap; that ratio was not measured again on r13. You can also time hold with the
+0.94 on the views covered the gap; that ratio was not measured again on r13 or r18. You can also time hold with the
 netlist and SPEF. No port arc starts or ends at a memory.
 
-.. list-table:: Worst difference between view and full-instance timing, run r13 (ps)
+.. list-table:: Worst difference between view and full-instance timing, run r18 (ps)
    :header-rows: 1
 
    * - Corner
@@ -233,18 +238,18 @@ netlist and SPEF. No port arc starts or ends at a memory.
    * - SS
      - 0.00
      - 0.00
-     - 3.72 (``md_valid``)
-     - 22.38 (``lvl_s_valid``)
+     - 3.69 (``md_valid``)
+     - 23.77 (``md_dist[26]``)
      - 0.00
    * - TT
      - 0.00
      - 0.00
-     - 3.25
-     - 16.81 (``md_cost[9]``)
+     - 3.22 (``md_valid``)
+     - 17.61 (``md_dist[31]``)
      - 0.00
    * - FF
      - 0.00
      - 0.00
-     - 3.03
-     - 13.79 (``md_cost[9]``)
+     - 3.01 (``md_valid``)
+     - 14.27 (``md_job[3]``)
      - 0.00

@@ -234,3 +234,14 @@ report, a review or a failing test.
      - not routed
      - not counted
      - r16_r17_repair_tree_slew.rst
+   * - r18
+     - d4963ad (RTL of 76b95ef); first stages at 9fef08d, d2dafd6 and a8aede8, kept with unchanged inputs
+     - GDS and the whole sign-off, unrepaired after routing (the repair stopped the session); SIGNOFF OPEN rdoq (not signed off): 26 passed; open: slack, electrical
+     - 129,649 placed
+     - -3.2 (sign-off, routed); +9.7 at global routing
+     - -3.2
+     - -10.8 ps at FF, 18 endpoints (-5.7 at SS, -8.0 at TT)
+     - 0
+     - 0 router violations; drc passes
+     - 21,316
+     - r18_release_run.rst

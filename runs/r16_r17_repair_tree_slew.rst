@@ -1,5 +1,5 @@
 r16 and r17: the repair after routing at size, and the tree's slew limits
-=======================================================================
+=========================================================================
 
 Both trials started from run r13's stages (same netlist and placement, byte for byte) and changed one stage
 each, so r13 is their reference. r16 took r13's global route through detailed routing and the repair of commit

@@ -5,59 +5,56 @@ Oland-RDOQ is the transform-skip rate-distortion quantizer of a VVC encoder, har
 each coefficient's level against a rate table captured per coding unit, and returns each block's rate, distortion
 and cost to the mode decision, which emits or drops the levels. Twelve instances are abutted in two columns of six.
 
-![Routed block of run r13](runs/layout.png)
+![Routed block of run r18](runs/layout.png)
 
-The picture shows the routed block of run r13: the six stores in two columns with their pins facing the central
+The picture shows the routed block of run r18: the six stores in two columns with their pins facing the central
 band, the rate-table register files at the center, the placement density of the cells in color and the M4 and M7
 shapes, with the chain band's M7 straps running north to south between the columns. The routed clock of the same
-run is in `runs/r13_clock.png`.
+run is in `runs/r18_clock.png`.
 
 ## Targets and results
 
 Figures come from the RTL of commit 76b95ef, which is frozen, and from the run named in each row (`runs/`). Run
-r13 rebuilt the block from r11's synthesis and floorplan (the same netlist, byte for byte) with the flow of commit
-f506476: timing-driven global placement, the chain output registers at their pins, the clock tree's upper nets on
-M6 and M7, wire values fitted to extraction, and the guard on the DC clock gates. It was routed and signed off
-with `make signoff NUM_CORES=10 SIGNOFF_JOBS=8 OWN_JOBS=4 SIGNOFF_ARGS=--record`. The block is **not signed off**:
-the sign-off ended `SIGNOFF FAIL` with slack, clocks and electrical open on the pending list and drc failed only on
-its stale pending row (the markers are gone and the row is removed). The repair after detailed routing made r13
-worse and was set aside, so its sign-off ran on the routed database from before that repair
-(`runs/r13_placement_chain_signoff.rst`).
+r18 built the block in a clean clone from an empty build folder with the flow of commit d4963ad and ran
+`make signoff NUM_CORES=10 SIGNOFF_JOBS=8 OWN_JOBS=4 SIGNOFF_ARGS=--record`; its first stages were built by
+earlier make commands at earlier commits and kept because their inputs were unchanged
+(`runs/r18_release_run.rst` lists each command). The block is **not signed off**: the sign-off ended
+`SIGNOFF OPEN rdoq (not signed off): 26 passed; open: slack, electrical`, with slack (hold at the chain inputs, and setup by 3.2 ps) and electrical (slew on five long nets)
+open on the pending list, and the own checks miss the clock insertion delay at SS and the early clock-to-output
+of the timing views. The repair after detailed routing stops the routing session (signal 11) in r16 and r18, so
+r18's routed block is unrepaired; the route stage carries on with the database saved before the repair.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Compute clock, setup at SS | 841.75 ps | missed: WNS -34.7 ps between registers, 40 endpoints, TNS -0.493 ns; outputs +38.2 ps (sign-off, routed, no repair after routing) | r13 |
-| Hold | 0 ps at every corner | missed: -3.0 ps at FF (4 endpoints); SS +17.8 ps, TT +6.7 ps | r13 |
-| Register clock | 4.0 ns | met (no failing reg_clk path in sign-off's slack check) | r13 |
-| Uncertainty and derates | 25 ps setup, 8 ps hold, 5% OCV | in both SDCs; sign-off sdc passes | r13 |
-| Port budgets (md, chain, register port) | 547, 295 (521.75 outside), 1,700 ps | met: worst chain path inside 226.5 ps at SS (job_s_data[70]); output setup +38.2 ps | `make check-chain-paths`, r13 |
-| Clock insertion, skew and port registers | 350 ps, 80 ps, 25 ps | met: 345.9 ps, 76.5 ps, -18.5 ps at SS; 253.4, 63.0, +17.7 ps at FF | `make check-clock`, r13 |
-| Clock-pin slew and port skew (sign-off) | 60 ps at TT, 5% of the period | missed: clock-pin slew at TT up to 66.7 ps (21 of 29,934 pins); port skew met (18.5 ps against 42.1) | r13 |
-| Slew and capacitance | Liberty limits | missed: 6 pins over the slew limit at SS (worst 335.7 ps); TT, FF and capacitance met | r13 |
-| SLVT share | at most 32% of cells | 3.6% of the logic cells | `make check-slvt`, r13 |
-| Starting utilization | 54% | 54.05% | `make check-utilization`, r13 |
+| Compute clock, setup at SS | 841.75 ps | missed: WNS -3.2 ps, 1 endpoint (`u_emit.job_store[0]` to `insert_data[33]`); TT +93.0 ps, FF +130.6 ps | r18 |
+| Hold | 0 ps at every corner | missed: -5.7 ps at SS, -8.0 ps at TT, -10.8 ps at FF (5, 8 and 18 endpoints, chain inputs `job_s_tag[0]` to `u_chain.tap_tag[0]` at worst) | r18 |
+| Register clock | 4.0 ns | met (no failing reg_clk path in sign-off's slack check) | r18 |
+| Uncertainty and derates | 25 ps setup, 8 ps hold, 5% OCV | in both SDCs; sign-off sdc passes | r18 |
+| Port budgets (md, chain, register port) | 547, 295 (521.75 outside), 1,700 ps | met: worst chain path inside 209.6 ps at SS (job_s_data[136]) | `make check-chain-paths`, r18 |
+| Clock insertion, skew and port registers | 350 ps, 80 ps, 25 ps | missed at SS: insertion 389.3 ps, skew 77.7 ps, port register +23.3 ps; FF met: 298.5, 70.2, +24.1 ps | `make check-clock`, r18 |
+| Clock-pin slew and port skew (sign-off) | 60 ps at TT, 5% of the period | met | r18 |
+| Slew and capacitance | Liberty limits | missed: slew over 320 ps on 58 pins at SS (worst 344.6 ps), 30 at TT, 61 at FF (359.7 ps), the loads of five long nets; capacitance met | r18 |
+| SLVT share | at most 32% of cells | 3.8% of the logic cells | `make check-slvt`, r18 |
+| Starting utilization | 54% | 54.05% | `make check-utilization`, r18 |
 | Aspect ratio | 1.5:1, long edges north and south | 1.50 | r05 |
-| Die area | at most 55,400 um2, the frozen netlist at 54% | 55,387.4 um2 | r13 |
-| Chained pins | same layer and x north and south | 430 pairs on M5, none mismatched | `make check-pins`, r13 |
-| Routing layers | M1 to M7 | signals on M2 to M7, the tree's upper nets on M6 and M7, nothing on M8 or M9; router checker 0 markers | r13 |
-| DRC | no class of error beyond a stock block's | met on the 116 of 580 windows that the deck ran on; the V1.S.2 markers of r11 are gone | r13 |
-| Static IR drop | 3%, fed at the assumed M8 crossings | 2.05% (261 feed points a net) | r13 |
-| Equivalence of the final netlist | equal to the RTL | proved (sign-off rtl and equiv) | r13 |
-| Timing views | within 10 ps of full-instance timing | missed: early clock-to-output up to 22.38 ps shorter than the view at SS, 16.81 at TT, 13.79 at FF; every other arc within 3.8 ps | `make check-liberty`, r13 |
-| Two-instance stack | every seam path meets setup and hold at SS and FF | met: worst setup 333.8 ps at SS, worst hold 27.6 ps at FF, with 30 ps between the instances' clk pins | `make check-stack`, r13 |
-| Throughput | block_cycles x lanes <= 2,048 | 704 x 2 = 1,408; small blocks 0.697 coefficients a lane a cycle | r13 |
-| Bench | every run passes | passes | r13 |
-| Coverage | 90% of lines and branches | 100% of lines and branches | r13 |
-| Mutants | 26 of 30 and 14 of 20 | 100% and 95% | r13 |
-| Power | recorded | 108.4 mW at TT on the sustained workload (clock 17.6, memories 54.0) | r13 |
-| Cells | 121,000 planned (the first synthesis at LANES=2 gave 120,886; the estimate of about 50,000 left out the per-slot prefetch tables, the 64 job records and the pipelining) | 120,687 after synthesis, 129,448 placed cells at LANES=2 (146,981 after synthesis at LANES=4 in r01) | r13, r01 |
-| Scan chains | 8, 0 to 6 on clk, 7 on reg_clk | 8 chains of 29,934 flops; shift simulation passes on the final netlist | r13 |
+| Die area | at most 55,400 um2, the frozen netlist at 54% | 55,387.4 um2 | r18 |
+| Chained pins | same layer and x north and south | 430 pairs on M5, none mismatched | `make check-pins`, r18 |
+| Routing layers | M1 to M7 | signals on M2 to M7, the tree's upper nets on M6 and M7, nothing on M8 or M9; router checker 0 violations | r18 |
+| DRC | no class of error beyond a stock block's | met on the deck's windows | r18 |
+| Static IR drop | 3%, fed at the assumed M8 crossings | 2.05% | r18 |
+| Equivalence of the final netlist | equal to the RTL | proved (sign-off rtl and equiv) | r18 |
+| Timing views | within 10 ps of full-instance timing | missed: early clock-to-output up to 23.77 ps shorter than the view at SS (md_dist[26]), 17.61 at TT, 14.27 at FF; every other arc within 3.7 ps | `make check-liberty`, r18 |
+| Two-instance stack | every seam path meets setup and hold at SS and FF | met: worst setup 364.5 ps at SS, worst hold 12.0 ps at FF, with 30 ps between the instances' clk pins | `make check-stack`, r18 |
+| Throughput | block_cycles x lanes <= 2,048 | 704 x 2 = 1,408; small blocks 0.697 coefficients a lane a cycle | r18 |
+| Bench | every run passes | passes | r18 |
+| Coverage | 90% of lines and branches | 100% of lines and branches | r18 |
+| Mutants | 26 of 30 and 14 of 20 | 100% and 95% | r18 |
+| Power | recorded | 109.1 mW at TT on the sustained workload (clock 18.3, memories 54.0) | r18 |
+| Cells | 121,000 planned (the first synthesis at LANES=2 gave 120,886; the estimate of about 50,000 left out the per-slot prefetch tables, the 64 job records and the pipelining) | 120,687 after synthesis, 129,649 placed cells at LANES=2 (146,981 after synthesis at LANES=4 in r01) | r18, r01 |
+| Scan chains | 8, 0 to 6 on clk, 7 on reg_clk | 8 chains of 29,934 flops; shift simulation passes on the final netlist | r18 |
 
-The own checks of r13 ran in its `make signoff`, except the Liberty and stack checks, which were added to
-`make signoff` after r13 started and ran on r13's results by `make views`, `make check-liberty` and
-`make check-stack` with `VIEWS_RESULTS` and `STACK_RESULTS`. The chain-path check's bad input failed to fail in
-r13's run, because timing-driven placement met the budget even before the tree; it was replaced, and the new bad
-input is rejected (520.2 ps).
+Figures that rest on the memories' typical-only timing views are estimates: every path into or out of a store
+or register file, at every corner.
 
 ## Status
 
@@ -69,29 +66,37 @@ RTL at LANES=2 and its self-checking bench, which passes all eleven runs against
 branch coverage; constraints for the functional and shift modes; the flow to GDS as scripted, content-stamped
 stages (scan insertion and stitching, timing-driven global placement, chain output registers at their pins,
 scripted clock tree with its upper nets on M6 and M7, wire values fitted to extraction, global routing with
-repair margins, detailed routing on doubled gcells with a guard on the DC clock gates, a repair in the routing
-session, fill, final report and GDS); the clock tree's insertion, skew and port-register targets at SS and FF
-(r13); the chain-path budgets (r13); DRC on the deck's windows (r13); the hand-off views at SS, TT and FF
-(`make views`); the two-instance stack check (r13); the netlist's equivalence with the RTL; static IR drop; the
-power feed points at the assumed M8 crossings; the project's own sign-off checks, each seen to reject a bad input;
-`make signoff`, which rebuilds to GDS and runs the sign-off command and the own checks; CI (`make ci`).
+repair margins, detailed routing on doubled gcells with a guard on the DC clock gates, fill, final report and
+GDS); the clock tree's skew and port-register targets at SS and FF and its insertion at FF (r18); the sign-off
+clock-pin slew and port skew (r18); the chain-path budgets (r18); DRC on the deck's windows and LVS by tracing
+(r18); the hand-off views at SS, TT and FF (`make views`); the two-instance stack check (r18); the netlist's
+equivalence with the RTL; static IR drop; the power feed points at the assumed M8 crossings; the project's own
+sign-off checks, each seen to reject a bad input; `make signoff`, which rebuilds to GDS and runs the sign-off
+command and the own checks; CI (`make ci`).
 
 Open:
 
-- Setup (-34.7 ps at SS, 40 endpoints in `u_emit`) and hold (-3.0 ps at FF, 4 endpoints) stand as routed in
-  r13, with no repair after routing (`signoff/pending`). Global routing had left +20.0 ps of setup and +9.0 ps of
-  hold. The repair in the routing session reroutes only the touched nets (about 20 minutes here), but in r13 it
-  took the resizer's changed nets as bare wire load models and made the block worse. It now estimates every net
-  from placement first; that fix has not run on this block.
-- Six pins miss the slew limit at SS (worst 335.7 ps), which the repair after routing is meant to clear.
-- The sign-off clocks check finds 21 clock pins over 60 ps of slew at TT (66.7 ps at worst); port skew passes.
-- The Liberty views hold one clock-to-output table, from late timing, so the early clock-to-output of the routed
-  block is up to 22.38 ps shorter at SS than the view (`own:check-liberty` in `signoff/pending`).
-- The clock tree meets 350 ps at SS by 4.1 ps (345.9 ps). Two trunk changes tried on r13's placement made it later
+- The repair after detailed routing stops the routing session with signal 11 at `global_route -end_incremental`,
+  in trial r16 and in r18, although its repair itself reached setup +6.5 to +11.4 ps and hold -1.4 to +0.8 ps on
+  the extraction. Estimating every net again before that command did not help (r18). The route stage then goes
+  on with the routed database saved before the repair and writes `route_repair_failed.txt`, so r18 is unrepaired
+  (`runs/r16_r17_repair_tree_slew.rst`, `runs/r18_release_run.rst`). Replays in a fresh session stop earlier
+  with GRT-0703, so the cause could not be tried outside a routing run.
+- Hold misses at the chain inputs (-10.8 ps at FF, 18 endpoints), setup by 3.2 ps on one `u_emit` endpoint, and
+  slew on the loads of five long nets (up to 359.7 ps at FF): all three are what the repair after routing mends,
+  and stand in `signoff/pending`.
+- A threshold-voltage ECO on the routed block (`flow/route_eco.tcl`, `make eco`) met setup (+8.9 ps on the flow's
+  extraction) but cannot add hold delay or repeaters, and the GDS from its database missed 19 M2 shapes of the
+  database (sign-off lvs), for a cause not found. It is not part of the flow.
+- Clock insertion at SS is 389.3 ps against 350 (`own:check-clock`). The tree's tuning limits of r18 cleared
+  r13's 21 clock pins over 60 ps at TT, but r18's upper nets took 17 ps more than r13's at global routing and
+  routing added 10 ps where r13 lost 16. Two trunk changes on r13's placement made the tree later
   (`runs/r14_r15_trunk_trials.rst`).
-- The block is not built from an empty folder at the flow of r13: r13 kept r11's synthesis and floorplan (whose
-  stamps were unchanged, and whose netlist is byte for byte the same) and its sign-off ran on the routed database
-  from before the repair. Release 1.0 is not made.
+- The Liberty views hold one clock-to-output table, from late timing; early timing takes the low end of each cell
+  pin's capacitance range, so the routed block's early clock-to-output is up to 23.77 ps shorter than the views at SS
+  (`own:check-liberty`).
+- Release 1.0 is tagged on r18 as it stands, not signed off. r18 was built by five make commands at successive
+  commits, each keeping the earlier stages because their inputs were unchanged, not by one uninterrupted command.
 - A surviving mutant without a port-level test: the fold-only term of a subblock-sum clock-gate enable, which
   the scheduler as built never exercises alone (`runs/r07_function_signoff.rst`).
 - A claim can wait one slot turn in rare cases, which is not counted in `WAIT_COUNT` and not checked.
@@ -102,10 +107,10 @@ Open:
 - The flow's constraints leave `scan_en` free, so global routing repairs clock-gating checks from `scan_en` at the
   functional period, which sign-off never times (the functional mode holds it at 0 and the shift mode runs at
   5.0 ns). In r12 those paths read -59.6 ps with the fitted wire values.
-- Timing in r13 took, with ten threads from detailed routing on: global placement 380 s (four threads), global
-  routing 46 minutes (four threads), detailed routing 66 minutes, the repair in the routing session 27.5 minutes, final
-  report and GDS about 10, sign-off about 30. The scan shift simulation (about 30 minutes in Icarus) runs beside
-  the sign-off command.
+- Timing in r18, with ten threads: synthesis to placement repair 28 minutes, the tree stage about 15, global
+  routing 47.6 (its repair 24.7), detailed routing 67.2, the repair until it stopped about 13, final report and
+  GDS about 10, sign-off about 27. The scan shift simulation (about 30 minutes in Icarus) runs beside the
+  sign-off command.
 
 ## Using the repository
 
@@ -129,7 +134,8 @@ utilization, power feed point, Liberty view and two-instance stack checks, each 
 rejected), `make views` writes the hand-off views to `build/rdoq/views/` (GDS, abstract LEF, Liberty at SS, TT
 and FF, netlist, SPEF and both SDCs; `VIEWS_RESULTS` names another results folder to take them from),
 `make check-liberty` compares the views with full-instance timing, `make check-stack` builds and times two
-abutted instances (`STACK_RESULTS` names another results folder), `make correlate` compares estimated and
+abutted instances (`STACK_RESULTS` names another results folder), `make eco` writes the threshold-voltage swaps of `flow/route_eco.tcl` to a database that
+the flow does not read, `make correlate` compares estimated and
 extracted parasitics, `make chain-detail` lists the worst chain outputs, and `make report-paths` prints the worst
 path into each decision stage and the SLVT share. `LANES` (2 to 4, default 2)
 and `NUM_CORES` are make variables.
