@@ -123,8 +123,7 @@ byte-for-byte check of the bench cases, the flow through global placement, the f
 grid checks, `signoff run --early` on the placed database, and the floorplan and scan target check with its
 bad-input runs. The sign-off command's checks run beside the flow steps. `.ci/run` installs what these need,
 calls it and prints its time. On a clean clone with an empty home, `.ci/run` (8 cores for the flow, 6 sign-off
-jobs) passed in 1,304 s (22 min) at commit a836467, with nothing else running; timing-driven global placement took
-470 s of it.
+jobs) passed in 1,387 s (23 min) at commit c2691e6, with nothing else running.
 
 Other targets: `make synth`, `make floorplan`, `make global_place`, `make place`, `make place_repair`, `make cts`,
 `make grt`, `make route` and `make final` build the block stage by stage under `build/rdoq/` (a stage reruns only
