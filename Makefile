@@ -40,8 +40,10 @@ GLOBAL_PLACE_INPUTS = $(STAMPS)/floorplan.sha flow/setup.tcl flow/scan_enable_de
 DETAIL_PLACE_INPUTS = $(STAMPS)/global_place.sha
 PLACE_REPAIR_INPUTS = $(STAMPS)/place.sha flow/place_repair.tcl flow/chain_registers.tcl flow/wire_rc.tcl
 GRT_INPUTS = $(STAMPS)/cts.sha flow/fastroute.tcl flow/wire_rc.tcl
-ROUTE_INPUTS = $(STAMPS)/grt.sha flow/route_gcells.tcl flow/route_repair.tcl flow/wire_rc.tcl
-FINAL_INPUTS = $(STAMPS)/route.sha flow/wire_rc.tcl
+ROUTE_INPUTS = $(STAMPS)/grt.sha flow/route_gcells.tcl flow/gcell_grid.tcl flow/wire_rc.tcl
+ECO_INPUTS = $(STAMPS)/route.sha flow/route_extract.tcl flow/route_eco.tcl flow/wire_rc.tcl flow/rdoq.flow.sdc \
+	constraints/rdoq.func.sdc flow/fastroute.tcl flow/gcell_grid.tcl
+FINAL_INPUTS = $(STAMPS)/eco.sha flow/wire_rc.tcl
 CTS_INPUTS = $(STAMPS)/place_repair.sha flow/wire_rc.tcl flow/cts_stage.tcl flow/clock_tree.tcl flow/scan_reorder.tcl flow/cts.tcl flow/rdoq.flow.sdc constraints/rdoq.func.sdc
 
 .PHONY: ci-flow synth floorplan global_place place place_repair cts grt route eco final signoff own-checks check-power-sources check-power-sources-bad report-paths ci-place check-flow check-floorplan check-floorplan-bad check-log-bad ci cases-check model-test \
@@ -102,41 +104,37 @@ $(STAMPS)/grt.sha: $(STAMPS)/cts.sha FORCE
 	@$(STAGE) --name grt --stamp $@ --inputs $(GRT_INPUTS) --settings $(GRT_MARGINS) --outputs $(RESULTS)/5_1_grt.odb -- \
 		$(ORFS) PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/fastroute.tcl $(FITTED_RC) $(GRT_MARGINS) do-5_1_grt
 
-# Repair margins after detailed routing, on the router's own extraction. In run r11 the flow's final report read
-# setup 15 ps worse than sign-off and hold within 6 ps, so the small margins cover the difference.
-ROUTE_MARGINS = ROUTE_SETUP_MARGIN=5 ROUTE_HOLD_MARGIN=5 ROUTE_SLEW_MARGIN=10 ROUTE_CAP_MARGIN=5
-
-# Should the repair after routing stop the session, the routed database that it saved first goes on, and
-# $(ROUTE_REPAIR_FAILED) says so; the stage's log and the run record then name the block as unrepaired.
-ROUTE_REPAIR_FAILED = $(RESULTS)/route_repair_failed.txt
-
+# Detailed routing, then fill
+# Run r13's repair in the routing session made the block worse, and runs r16 and r18 stopped that session with
+# signal 11 at the incremental global route; the repair after routing is now a stage of its own (eco).
 $(STAMPS)/route.sha: $(STAMPS)/grt.sha FORCE
-	@$(STAGE) --name route --stamp $@ --inputs $(ROUTE_INPUTS) --settings $(ROUTE_MARGINS) --outputs $(RESULTS)/5_route.odb -- \
-		bash -c 'rm -f $(RESULTS)/5_2_route_unrepaired.odb $(ROUTE_REPAIR_FAILED); \
-		if ! $(ORFS) PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/route_gcells.tcl POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/route_repair.tcl \
-			$(FITTED_RC) $(ROUTE_MARGINS) do-5_2_route; then \
-			test -s $(RESULTS)/5_2_route_unrepaired.odb || exit 1; \
-			echo "route: the repair after routing stopped the routing session; the routed database saved before the repair goes on, unrepaired" | tee $(ROUTE_REPAIR_FAILED); \
-			cp $(RESULTS)/5_2_route_unrepaired.odb $(RESULTS)/5_2_route.odb; \
-		fi && $(ORFS) $(FITTED_RC) do-5_3_fillcell do-5_route do-5_route.sdc'
+	@$(STAGE) --name route --stamp $@ --inputs $(ROUTE_INPUTS) --outputs $(RESULTS)/5_route.odb -- \
+		$(ORFS) PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/route_gcells.tcl $(FITTED_RC) do-5_2_route do-5_3_fillcell do-5_route \
+		do-5_route.sdc
 
-# Threshold-voltage swaps on the routed block, which need no routing (flow/route_eco.tcl)
-# The stage reads the filled database of the route stage and writes 5_4_route_eco.odb beside it. It is not a
-# step of the flow: in run r18 its database, written on, gave a GDS that missed 19 M2 shapes of the database
-# (sign-off lvs, gds/wires; 23 "Joining path" warnings of the GDS merge against none before), whose cause was not
-# found. The final stage reads the route stage's database.
-ECO_MARGINS = ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=2
+# Repair after detailed routing, in a session of its own (flow/route_eco.tcl)
+# A first session extracts the routed block into SPEF and writes no database (flow/route_extract.tcl); the
+# repair session reads that SPEF, repairs at SS and FF, routes the changed nets and writes 5_4_route_eco.odb, which
+# the final stage reads. The margins cover the difference between the flow's extraction and sign-off's: in run r11
+# the flow read setup 15 ps worse than sign-off and hold within 6 ps.
+ECO_MARGINS = ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=8 ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=5 ECO_HOLD_CELL=BUFx2_ASAP7_75t_L
+ECO_SPEF = $(RESULTS)/5_4_route_eco_in.spef
 
 $(STAMPS)/eco.sha: $(STAMPS)/route.sha FORCE
-	@$(STAGE) --name eco --stamp $@ --inputs $(STAMPS)/route.sha flow/route_eco.tcl --settings $(ECO_MARGINS) \
+	@$(STAGE) --name eco --stamp $@ --inputs $(ECO_INPUTS) --settings $(ECO_MARGINS) \
 		--outputs $(RESULTS)/5_4_route_eco.odb -- \
-		$(ORFS) $(FITTED_RC) $(ECO_MARGINS) run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_4_route_eco
+		bash -c '$(ORFS) $(FITTED_RC) EXTRACT_ODB=5_route.odb EXTRACT_SPEF=$(ECO_SPEF) \
+			run RUN_SCRIPT=$(CURDIR)/flow/route_extract.tcl RUN_LOG_NAME_STEM=5_4_route_extract && \
+		$(ORFS) $(FITTED_RC) $(ECO_MARGINS) ECO_SPEF=$(ECO_SPEF) \
+			run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_4_route_eco'
 
 # Write the final database, DEF, netlist and parasitics, then stream the GDS
-$(STAMPS)/final.sha: $(STAMPS)/route.sha FORCE
+# The repaired database stands for the flow's metal fill step, which copies its input on this platform
+$(STAMPS)/final.sha: $(STAMPS)/eco.sha FORCE
 	@$(STAGE) --name final --stamp $@ --inputs $(FINAL_INPUTS) \
 		--outputs $(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/6_final.gds -- \
-		bash -c '$(ORFS) $(FITTED_RC) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report && $(ORFS) do-gds'
+		bash -c 'cp $(RESULTS)/5_4_route_eco.odb $(RESULTS)/6_1_fill.odb && \
+		$(ORFS) $(FITTED_RC) do-6_1_fill.sdc do-6_final.sdc do-6_report && $(ORFS) do-gds'
 
 FORCE:
 

@@ -1,33 +1,32 @@
-# Threshold-voltage ECO on the routed block
-# An LVT cell and its SLVT twin have the same outline, pins and routing obstructions: their LEFs differ only in
-# the threshold layers (LVTN and LVTP against SLVTN and SLVTP). A swap between them therefore needs no
-# legalization and no routing, the wires stay as routed, and only the GDS changes. The repair in the routing
-# session stops that session at the incremental global route (runs r16 and r18), so the remaining setup, hold
-# and slew misses are mended here by swaps alone, on the extraction of the routed block at SS and FF.
-# The result is 5_4_route_eco.odb, which the flow does not read: in run r18 the GDS streamed from it missed 19 M2
-# shapes of the database.
-# Clock-network cells are never swapped, so the clock tree is as routed.
-
+# Repair after detailed routing, in a session of its own
+# The repair in the routing session stopped that session with signal 11 at the incremental global route (runs r16
+# and r18). This session reads the routed, filled database and the extraction of it (flow/route_extract.tcl),
+# repairs slew, capacitance, setup and hold at SS and FF, legalizes only the new and resized cells, and routes
+# only the nets whose pins changed: the global router routes the nets that have no wires, and the detailed router
+# keeps every net that is still routed.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
-set_propagated_clock [all_clocks]
 
-set setup_margin $::env(ECO_SETUP_MARGIN)
-set hold_margin $::env(ECO_HOLD_MARGIN)
+# The SDC from before the tree, so that the port budgets are set again below on the routed clock arrivals
+load_design 5_route.odb 3_place.sdc
+set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
-set db [ord::get_db]
 
-# Extract and annotate each corner
-define_process_corner -ext_model_index 0 X
-proc annotate {} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/5_4_route_eco.spef
-  write_spef $spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
+# Estimate every net from placement, then annotate the extraction over it
+# The resizer estimates a net that it changes from the source of the last estimate; the annotation covers every
+# net that it leaves alone.
+remove_fillers
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_SPEF)
 }
-annotate
+
+# Port budgets against the routed clock arrivals
+# The flow's SDC took its reference registers (the register nearest the mean clock arrival) at the tree stage.
+# Routed, run r18's mean at FF lay 9.4 ps before the flow's reference register, so the flow read the chain inputs'
+# hold 9.4 ps better than sign-off (-1.4 against -10.8 ps at u_chain.tap_tag[0]). Reading the SDC again picks the
+# reference on the routed arrivals.
+set ::clock_tree_built 1
+read_sdc $::env(RDOQ_ROOT)/flow/rdoq.flow.sdc
 
 proc report_state {when} {
   puts "route_eco: $when"
@@ -36,114 +35,145 @@ proc report_state {when} {
   report_tns -digits 1
   report_check_types -max_slew -max_capacitance -violators
 }
-report_state "before the swaps"
+report_state "before the repair, on the extraction"
 
-# The cells of the clock network, which stay
-set clock_cells [dict create]
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  foreach iterm [$net getITerms] { dict set clock_cells [[$iterm getInst] getName] 1 }
-}
-puts "route_eco: [dict size $clock_cells] cells on clock nets left alone"
-
-# The twin of a master at the other threshold, or "" where there is none or it may not be used
-proc twin {master to} {
-  set name [$master getName]
-  if {$to eq "SL"} {
-    if {![regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_SL} other]} { return "" }
-  } else {
-    if {![regsub {_ASAP7_75t_SL$} $name {_ASAP7_75t_L} other]} { return "" }
-  }
-  foreach pattern {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*} {
-    if {[string match $pattern $other]} { return "" }
-  }
-  return [$::db findMaster $other]
+# Every instance's master, place and orientation
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
-set swaps 0
-proc swap {inst to why} {
-  if {[dict exists $::clock_cells [$inst getName]]} { return 0 }
-  set other [twin [$inst getMaster] $to]
-  if {$other eq "" || $other eq "NULL"} { return 0 }
-  $inst swapMaster $other
-  incr ::swaps
-  return 1
-}
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -max_utilization 80
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_utilization 80
 
-# The instances on the data path of one path end, launch to capture
-proc path_insts {path} {
-  set insts {}
-  foreach point [get_property $path points] {
-    set pin [get_property $point pin]
-    if {[get_property $pin is_port]} continue
-    set inst [$::block findInst [get_full_name [get_cells -of_objects $pin]]]
-    if {$inst ne "NULL" && [lsearch -exact $insts $inst] < 0} { lappend insts $inst }
-  }
-  return $insts
-}
-
-# Slew: a driver whose load sees too slow a transition takes the SLVT twin
-proc slew_pass {} {
-  sta::redirect_string_begin
-  report_check_types -max_slew -violators
-  set text [sta::redirect_string_end]
-  set count 0
-  foreach line [split $text "\n"] {
-    if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} continue
-    foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction==output"] {
-      set inst [$::block findInst [get_full_name [get_cells -of_objects $driver]]]
-      if {$inst ne "NULL"} { incr count [swap $inst SL slew] }
+# Hold endpoints that the resizer leaves (RSZ-0064) get a buffer at their data pin, at most three rounds
+# In run r18 the resizer left u_chain.tap_tag[0] at -1.4 ps after its own hold repair, both in the routing session
+# and in this one.
+proc hold_left {margin} {
+  set pins {}
+  foreach corner $::env(CORNERS) {
+    foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $margin -group_path_count 200 \
+                    -endpoint_path_count 1] {
+      set pin [get_full_name [get_property $path endpoint]]
+      if {[lsearch -exact $pins $pin] < 0} { lappend pins $pin }
     }
   }
-  return $count
+  return $pins
 }
-
-# Setup at SS: each cell of a failing path takes the SLVT twin, path by path, worst first
-proc setup_pass {margin} {
-  set count 0
-  # A swap updates the timing and leaves the paths found before it stale, so the cells are gathered first
-  set groups [lmap path [find_timing_paths -path_delay max -corner slow -slack_max $margin -group_path_count 2000 \
-                           -endpoint_path_count 1] {path_insts $path}]
-  foreach insts $groups {
-    foreach inst $insts {
-      if {[[$inst getMaster] isSequential]} continue
-      incr count [swap $inst SL setup]
-    }
-  }
-  return $count
-}
-
-# Hold at FF: the SLVT cells of a failing path take their LVT twin, unless that makes setup worse below zero
-proc hold_pass {margin} {
-  set count 0
-  set groups [lmap path [find_timing_paths -path_delay min -corner fast -slack_max $margin -group_path_count 2000 \
-                           -endpoint_path_count 1] {path_insts $path}]
-  foreach insts $groups {
-    foreach inst $insts {
-      if {[[$inst getMaster] isSequential]} continue
-      set previous [$inst getMaster]
-      set before [sta::worst_slack_cmd max]
-      if {![swap $inst L hold]} continue
-      set after [sta::worst_slack_cmd max]
-      if {$after < 0 && $after < $before} {
-        $inst swapMaster $previous
-        incr ::swaps -1
-        continue
-      }
-      incr count
-    }
-  }
-  return $count
-}
-
+set added 0
 for {set round 1} {$round <= 3} {incr round} {
-  set slew [slew_pass]
-  set setup [setup_pass $setup_margin]
-  set hold [hold_pass $hold_margin]
-  puts "route_eco: round $round, $slew slew, $setup setup and $hold hold swaps"
-  if {$slew + $setup + $hold == 0} break
+  set pins [hold_left $::env(ECO_HOLD_MARGIN)]
+  if {![llength $pins]} break
+  foreach name $pins {
+    set pin [get_pins $name]
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {$inst eq "NULL" || ![[$inst getMaster] isSequential]} {
+      puts "route_eco: hold endpoint $name is no register's data pin, left"
+      continue
+    }
+    # A buffer costs some 20 ps at SS: leave an endpoint whose setup can't take it
+    if {[get_property $pin slack_max] < 3 * $::env(ECO_SETUP_MARGIN) + 20} {
+      puts "route_eco: hold endpoint $name has [get_property $pin slack_max] ps of setup, left"
+      continue
+    }
+    set location [$inst getLocation]
+    set x [expr {[lindex $location 0] / double([$block getDbUnitsPerMicron])}]
+    set y [expr {[lindex $location 1] / double([$block getDbUnitsPerMicron])}]
+    insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -load_pins $pin -location [list $x $y] \
+      -buffer_name eco_hold_${round}_$added -net_name eco_hold_net_${round}_$added
+    incr added
+  }
+  puts "route_eco: hold round $round, [llength $pins] endpoints within $::env(ECO_HOLD_MARGIN) ps"
 }
-puts "route_eco: $swaps swaps in all"
-report_state "after the swaps, on the same wires"
+puts "route_eco: $added hold buffers at data pins"
+report_state "after the repair, changed nets estimated from placement"
 
+# Legalize the new and resized cells only
+# A threshold-voltage twin has the outline and pins of the cell that it replaces, so it stays where it is.
+proc outline {master} { return [list [$master getWidth] [$master getHeight]] }
+set db [ord::get_db]
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] || ![dict exists $before [$inst getName]]} continue
+  set old [$db findMaster [lindex [dict get $before [$inst getName]] 0]]
+  if {[outline $old] eq [outline [$inst getMaster]]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+set locked_failed [catch {detailed_placement} message]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+if {$locked_failed} {
+  puts "route_eco: legalizing with the other cells held failed ($message), legalizing with them free"
+  detailed_placement
+}
+check_placement -verbose
+
+# Remove the wires of every net on a new, moved or resized cell; a twin swapped in place keeps its nets' wires
+proc twin {a b} {
+  regsub {_ASAP7_75t_(SL|L|R)$} $a {} a
+  regsub {_ASAP7_75t_(SL|L|R)$} $b {} b
+  return [expr {$a eq $b}]
+}
+set touched [dict create]
+set changed 0
+set swapped 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] old_master location orient
+    if {$location eq [$inst getLocation] && $orient eq [$inst getOrient]} {
+      if {$old_master eq $master} continue
+      if {[twin $old_master $master]} { incr swapped; continue }
+    }
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set touched [$net getName] $net
+  }
+}
+# Nets that lost a cell (a removed buffer) were joined to a neighbour net, which a touched cell also holds
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "route_eco: $swapped cells swapped in place, $changed new, moved or resized, [dict size $touched] nets to route again"
+
+# Route the nets without wires: the global router routes only those, the detailed router keeps the routed nets
+# The layers, adjustments and gcell grid are the route stage's (flow/fastroute.tcl, flow/gcell_grid.tcl).
+source $::env(RDOQ_ROOT)/flow/fastroute.tcl
+global_route -congestion_iterations 30 -verbose
+source $::env(RDOQ_ROOT)/flow/gcell_grid.tcl
+set drc_report $::env(REPORTS_DIR)/5_4_route_eco_drc.rpt
+file delete -force $drc_report
+detailed_route -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/maze_eco.log -droute_end_iter 64 -verbose 1
+if {![design_is_routed]} {
+  error "route_eco: nets are left unrouted"
+}
+# The stage fails on any violation that the detailed router leaves, and when its report is missing
+if {![file exists $drc_report]} {
+  error "route_eco: the detailed router wrote no violation report ($drc_report)"
+}
+set channel [open $drc_report]
+set violations [regexp -all -line {^\s*violation type} [read $channel]]
+close $channel
+puts "route_eco: $violations routing violations left"
+if {$violations > 0} {
+  error "route_eco: the detailed router left $violations violations ($drc_report)"
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_route_eco_antennas.log
+
+# Fill and supplies again
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
 write_db $::env(RESULTS_DIR)/5_4_route_eco.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_4_route_eco.sdc

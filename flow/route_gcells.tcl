@@ -1,18 +1,7 @@
 # rdoq before detailed routing
 
-# Double the global router's gcells before detailed routing. Each routing region carries a fixed margin of
-# context on every side, so at 0.57 um gcells that margin is three quarters of its memory and the first
-# iteration outgrows a 48 GB machine. At 1.14 um it took 45% less memory at the same point.
+source $::env(RDOQ_ROOT)/flow/gcell_grid.tcl
 set block [ord::get_db_block]
-set grid [$block getGCellGrid]
-set step 1140
-set die [$block getDieArea]
-set columns [expr {int(ceil(double([$die xMax]) / $step))}]
-set rows [expr {int(ceil(double([$die yMax]) / $step))}]
-$grid resetGrid
-$grid addGridPatternX 0 $columns $step
-$grid addGridPatternY 0 $rows $step
-puts "route_gcells: gcell grid $columns x $rows at $step"
 
 # Keep router vias off the clock-pin hooks of the DC gates
 # The CLK pin of every ICGx*DC master ends in two short M1 hooks beside the cell's own V1s. A router via on the M2
