@@ -245,3 +245,14 @@ report, a review or a failing test.
      - 0 router violations; drc passes
      - 21,316
      - r18_release_run.rst
+   * - r19
+     - be1dc24 (RTL of 76b95ef), one command from an empty build folder
+     - synthesis to detailed routing, then the eco stage, which the detailed router stopped with DRT-1231; no final database, GDS or sign-off
+     - 129,649 placed
+     - -3.2 routed (flow extraction); +6.5 after the eco repair, before rerouting
+     - -3.2
+     - -11.7 ps routed (flow extraction, routed reference register); +8.0 after the eco repair, before rerouting
+     - 0
+     - 0 router violations after detailed routing; the eco route stopped
+     - not written
+     - r19_eco_stage.rst

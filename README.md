@@ -76,18 +76,20 @@ command and the own checks; CI (`make ci`).
 
 Open:
 
-- The repair after detailed routing stops the routing session with signal 11 at `global_route -end_incremental`,
-  in trial r16 and in r18, although its repair itself reached setup +6.5 to +11.4 ps and hold -1.4 to +0.8 ps on
-  the extraction. Estimating every net again before that command did not help (r18). The route stage then goes
-  on with the routed database saved before the repair and writes `route_repair_failed.txt`, so r18 is unrepaired
-  (`runs/r16_r17_repair_tree_slew.rst`, `runs/r18_release_run.rst`). Replays in a fresh session stop earlier
-  with GRT-0703, so the cause could not be tried outside a routing run.
+- The repair after detailed routing is now a stage of its own (`make eco`, `flow/route_extract.tcl` and
+  `flow/route_eco.tcl`, commit be1dc24), since in trial r16 and in r18 it stopped the routing session with signal
+  11. Run r19, one command from an empty build folder at be1dc24, repaired the routed block to setup +6.5 ps and
+  hold +8.0 ps on the flow's extraction (465 cells changed, 928 nets to route again), and then the detailed
+  router stopped the stage with DRT-1231 (a register's data pin without access point), so r19 has no final
+  database or sign-off (`runs/r19_eco_stage.rst`). The next step is a retry that also destroys the wires of the
+  nets the router names, or every signal wire; it is not written yet. The final stage reads the eco stage's
+  database, so `make signoff` at be1dc24 and later stops at the eco stage until then.
 - Hold misses at the chain inputs (-10.8 ps at FF, 18 endpoints), setup by 3.2 ps on one `u_emit` endpoint, and
   slew on the loads of five long nets (up to 359.7 ps at FF): all three are what the repair after routing mends,
   and stand in `signoff/pending`.
-- A threshold-voltage ECO on the routed block (`flow/route_eco.tcl`, `make eco`) met setup (+8.9 ps on the flow's
-  extraction) but cannot add hold delay or repeaters, and the GDS from its database missed 19 M2 shapes of the
-  database (sign-off lvs), for a cause not found. It is not part of the flow.
+- The threshold-voltage ECO of r18 met setup (+8.9 ps on the flow's extraction) but the GDS from its database
+  missed 19 M2 shapes of the database (sign-off lvs), for a cause not found; it extracted in the session that
+  wrote the database, which the eco stage no longer does. Whether the eco stage's GDS is whole is unchecked.
 - Clock insertion at SS is 389.3 ps against 350 (`own:check-clock`). The tree's tuning limits of r18 cleared
   r13's 21 clock pins over 60 ps at TT, but r18's upper nets took 17 ps more than r13's at global routing and
   routing added 10 ps where r13 lost 16. Two trunk changes on r13's placement made the tree later
@@ -133,8 +135,7 @@ utilization, power feed point, Liberty view and two-instance stack checks, each 
 rejected), `make views` writes the hand-off views to `build/rdoq/views/` (GDS, abstract LEF, Liberty at SS, TT
 and FF, netlist, SPEF and both SDCs; `VIEWS_RESULTS` names another results folder to take them from),
 `make check-liberty` compares the views with full-instance timing, `make check-stack` builds and times two
-abutted instances (`STACK_RESULTS` names another results folder), `make eco` writes the threshold-voltage swaps of `flow/route_eco.tcl` to a database that
-the flow does not read, `make correlate` compares estimated and
+abutted instances (`STACK_RESULTS` names another results folder), `make eco` runs the repair after routing, `make correlate` compares estimated and
 extracted parasitics, `make chain-detail` lists the worst chain outputs, and `make report-paths` prints the worst
 path into each decision stage and the SLVT share. `LANES` (2 to 4, default 2)
 and `NUM_CORES` are make variables.
