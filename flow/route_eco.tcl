@@ -139,11 +139,12 @@ foreach inst [$block getInsts] {
   }
 }
 # Nets that lost a cell (a removed buffer) were joined to a neighbour net, which a touched cell also holds
-dict for {name net} $touched {
+proc destroy_wire {net} {
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+dict for {name net} $touched {
+  destroy_wire $net
 }
 puts "route_eco: $swapped cells swapped in place, $changed new, moved or resized, [dict size $touched] nets to route again"
 
@@ -152,9 +153,72 @@ puts "route_eco: $swapped cells swapped in place, $changed new, moved or resized
 source $::env(RDOQ_ROOT)/flow/fastroute.tcl
 global_route -congestion_iterations 30 -verbose
 source $::env(RDOQ_ROOT)/flow/gcell_grid.tcl
+# The database before detailed routing, to restart from by hand
+write_db $::env(RESULTS_DIR)/5_4_route_eco_groute.odb
 set drc_report $::env(REPORTS_DIR)/5_4_route_eco_drc.rpt
-file delete -force $drc_report
-detailed_route -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/maze_eco.log -droute_end_iter 64 -verbose 1
+
+# A pin without access point (DRT-1231) stops the detailed router
+# In run r19 it named the data pin of a register that the repair had not touched. The retry removes the wires of
+# the net on each pin so named (the second time, of every signal net on the cells within a micron of it), routes
+# those nets globally again and runs the detailed router again, at most eight times; any other error of the router,
+# or a stop that names no pin, fails the stage.
+set retried [dict create]
+for {set attempt 1} {1} {incr attempt} {
+  file delete -force $drc_report
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/maze_eco.log -droute_end_iter 64 \
+      -verbose 1
+  } message]
+  set output [utl::teeStringEnd]
+  if {!$failed} break
+  set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $output]
+  if {$message ne "DRT-1231" || ![llength $pins]} {
+    error "route_eco: the detailed router stopped ($message)"
+  }
+  if {$attempt > 8} {
+    error "route_eco: the detailed router stopped with DRT-1231 after [expr {$attempt - 1}] retries"
+  }
+  foreach {line name} $pins {
+    set split [string last / $name]
+    set inst [$block findInst [string range $name 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} { error "route_eco: DRT-1231 names $name, which is no pin of the block" }
+    set iterm [$inst findITerm [string range $name [expr {$split + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "route_eco: DRT-1231 names $name, which is no connected pin of the block"
+    }
+    set net [$iterm getNet]
+    if {![dict exists $retried [$net getName]]} {
+      dict set retried [$net getName] 1
+      destroy_wire $net
+      puts "route_eco: DRT-1231 at $name, wires of net [$net getName] removed, routing again"
+      continue
+    }
+    # Named again: remove the wires of every signal net on the cell and on the cells within a micron of it
+    if {[dict exists $retried "cell [$inst getName]"]} {
+      error "route_eco: DRT-1231 names $name again after the wires around its cell were removed"
+    }
+    dict set retried "cell [$inst getName]" 1
+    set box [$inst getBBox]
+    set reach [$block micronsToDbu 1.0]
+    set nets 0
+    foreach other [$block getInsts] {
+      set obox [$other getBBox]
+      if {[$obox xMax] < [$box xMin] - $reach || [$obox xMin] > [$box xMax] + $reach ||
+          [$obox yMax] < [$box yMin] - $reach || [$obox yMin] > [$box yMax] + $reach} continue
+      foreach oterm [$other getITerms] {
+        set onet [$oterm getNet]
+        if {$onet eq "NULL" || [$onet isSpecial] || [$onet getSigType] eq "CLOCK"} continue
+        destroy_wire $onet
+        incr nets
+      }
+    }
+    puts "route_eco: DRT-1231 at $name again, wires of $nets nets around [$inst getName] removed, routing again"
+  }
+  global_route -congestion_iterations 30 -verbose
+  source $::env(RDOQ_ROOT)/flow/gcell_grid.tcl
+}
+puts "route_eco: detailed routing in $attempt attempts, [dict size $retried] wire removals after DRT-1231"
 if {![design_is_routed]} {
   error "route_eco: nets are left unrouted"
 }
