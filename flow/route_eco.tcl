@@ -160,8 +160,25 @@ set drc_report $::env(REPORTS_DIR)/5_4_route_eco_drc.rpt
 # A pin without access point (DRT-1231) stops the detailed router
 # In run r19 it named the data pin of a register that the repair had not touched. The retry removes the wires of
 # the net on each pin so named (the second time, of every signal net on the cells within a micron of it), routes
-# those nets globally again and runs the detailed router again, at most eight times; any other error of the router,
-# or a stop that names no pin, fails the stage.
+# those nets globally again and runs the detailed router again. A third stop at the same cell, or a ninth stop,
+# removes the wires of every signal net for a last attempt; any other error of the router, or a stop that names no
+# pin, fails the stage.
+# Last, the wires of every signal net go and the block is routed again from its global routes: 'signoff help
+# closing' (ASAP7) reports setup within 7 ps of the routed block's after that
+proc remove_signal_wires {why} {
+  upvar retried retried
+  set block [ord::get_db_block]
+  set nets 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+    destroy_wire $net
+    incr nets
+  }
+  dict set retried "every signal net" 1
+  puts "route_eco: DRT-1231 $why, wires of all $nets signal nets removed, routing again"
+  global_route -congestion_iterations 30 -verbose
+  source $::env(RDOQ_ROOT)/flow/gcell_grid.tcl
+}
 set retried [dict create]
 for {set attempt 1} {1} {incr attempt} {
   file delete -force $drc_report
@@ -176,9 +193,14 @@ for {set attempt 1} {1} {incr attempt} {
   if {$message ne "DRT-1231" || ![llength $pins]} {
     error "route_eco: the detailed router stopped ($message)"
   }
-  if {$attempt > 8} {
-    error "route_eco: the detailed router stopped with DRT-1231 after [expr {$attempt - 1}] retries"
+  if {[dict exists $retried "every signal net"]} {
+    error "route_eco: the detailed router stopped with DRT-1231 after every signal net's wires were removed"
   }
+  if {$attempt > 8} {
+    remove_signal_wires "after [expr {$attempt - 1}] retries"
+    continue
+  }
+  set all 0
   foreach {line name} $pins {
     set split [string last / $name]
     set inst [$block findInst [string range $name 0 [expr {$split - 1}]]]
@@ -196,7 +218,8 @@ for {set attempt 1} {1} {incr attempt} {
     }
     # Named again: remove the wires of every signal net on the cell and on the cells within a micron of it
     if {[dict exists $retried "cell [$inst getName]"]} {
-      error "route_eco: DRT-1231 names $name again after the wires around its cell were removed"
+      set all 1
+      break
     }
     dict set retried "cell [$inst getName]" 1
     set box [$inst getBBox]
@@ -214,6 +237,10 @@ for {set attempt 1} {1} {incr attempt} {
       }
     }
     puts "route_eco: DRT-1231 at $name again, wires of $nets nets around [$inst getName] removed, routing again"
+  }
+  if {$all} {
+    remove_signal_wires "after the wires around [$inst getName] were removed"
+    continue
   }
   global_route -congestion_iterations 30 -verbose
   source $::env(RDOQ_ROOT)/flow/gcell_grid.tcl
