@@ -256,3 +256,14 @@ report, a review or a failing test.
      - 0 router violations after detailed routing; the eco route stopped
      - not written
      - r19_eco_stage.rst
+   * - r20
+     - 0784a66 to detailed routing, b5e407a for the eco stage (same inputs to the stages before it), one command from an empty build folder
+     - synthesis to detailed routing, then the eco stage: two DRT-1231 retries, then DRT-0206 (connectivity error) in the third attempt's fourth iteration failed the stage; no final database, GDS or sign-off
+     - 129,649 placed
+     - -3.2 routed (flow extraction); +6.5 after the eco repair, before rerouting
+     - -3.2
+     - -11.7 ps routed (flow extraction); +8.0 after the eco repair, before rerouting
+     - 0
+     - 0 router violations after detailed routing; the eco route's third attempt stopped in iteration 3 with 825 violations left after iteration 2
+     - not written
+     - r20_eco_retry.rst

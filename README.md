@@ -76,14 +76,20 @@ command and the own checks; CI (`make ci`).
 
 Open:
 
-- The repair after detailed routing is now a stage of its own (`make eco`, `flow/route_extract.tcl` and
-  `flow/route_eco.tcl`, commit be1dc24), since in trial r16 and in r18 it stopped the routing session with signal
-  11. Run r19, one command from an empty build folder at be1dc24, repaired the routed block to setup +6.5 ps and
-  hold +8.0 ps on the flow's extraction (465 cells changed, 928 nets to route again), and then the detailed
-  router stopped the stage with DRT-1231 (a register's data pin without access point), so r19 has no final
-  database or sign-off (`runs/r19_eco_stage.rst`). The next step is a retry that also destroys the wires of the
-  nets the router names, or every signal wire; it is not written yet. The final stage reads the eco stage's
-  database, so `make signoff` at be1dc24 and later stops at the eco stage until then.
+- The repair after detailed routing is a stage of its own (`make eco`, `flow/route_extract.tcl` and
+  `flow/route_eco.tcl`), since in trial r16 and in r18 it stopped the routing session with signal 11. Run r19
+  (commit be1dc24) repaired the routed block to setup +6.5 ps and hold +8.0 ps on the flow's extraction (465 cells
+  changed, 928 nets to route again), and then the detailed router stopped the stage with DRT-1231 (a register's
+  data pin without access point; `runs/r19_eco_stage.rst`). Since commit 5cf6ac4 the stage removes the wires of
+  the net that the router names and routes again (then the signal wires around its cell, then every signal wire;
+  at most nine attempts), and saves the globally routed database first. In run r20 (commit b5e407a for the eco
+  stage) the first retry cleared the first pin, and the second attempt stopped in its third iteration at another
+  untouched register's data pin; the third attempt stopped in its fourth iteration with DRT-0206, a connectivity
+  error of the router, which fails the stage; each attempt costs a pin access pass of about 16 minutes on that
+  machine. r20 has no final database or sign-off (`runs/r20_eco_retry.rst`). Finding all such pins in one pass
+  before the detailed router, or routing every signal net again from global routes, is the next step, not
+  written. Until a run passes the eco
+  stage, `make signoff` at be1dc24 and later has not been seen to reach the final stage.
 - Hold misses at the chain inputs (-10.8 ps at FF, 18 endpoints), setup by 3.2 ps on one `u_emit` endpoint, and
   slew on the loads of five long nets (up to 359.7 ps at FF): all three are what the repair after routing mends,
   and stand in `signoff/pending`.
@@ -125,7 +131,8 @@ byte-for-byte check of the bench cases, the flow through global placement, the f
 grid checks, `signoff run --early` on the placed database, and the floorplan and scan target check with its
 bad-input runs. The sign-off command's checks run beside the flow steps. `.ci/run` installs what these need,
 calls it and prints its time. On a clean clone with an empty home, `.ci/run` (8 cores for the flow, 6 sign-off
-jobs) passed in 1,387 s (23 min) at commit c2691e6, with nothing else running.
+jobs) passed in 1,387 s (23 min) at commit c2691e6 with nothing else running, and in 2,302 s (38 min) at commit
+5cf6ac4 beside a 14-thread `make signoff` of the block.
 
 Other targets: `make synth`, `make floorplan`, `make global_place`, `make place`, `make place_repair`, `make cts`,
 `make grt`, `make route` and `make final` build the block stage by stage under `build/rdoq/` (a stage reruns only
