@@ -4,7 +4,8 @@ Runs
 Each row is one run of the flow on the full design. WNS and TNS are setup figures at the slow corner (SS) in
 functional mode, from the flow's own report at the stage reached: with placement parasitics and ideal clocks up
 to placement repair, with propagated clocks after the tree, and with global-route parasitics at global routing, and from the sign-off command with extracted parasitics once
-routed. ``runs/signoff.csv`` holds the main figures of the last full sign-off run; it is written by
+routed. ``runs/signoff.csv`` holds the main figures of the last full sign-off run of the signed-off block (r22; run r23's
+block failed, and its figures are in its record); it is written by
 ``signoff run --record``.
 Hold is not timed before the clock tree. A record of each run that decided something is in this folder.
 
@@ -289,3 +290,14 @@ report, a review or a failing test.
      - 0 router violations; drc and lvs pass
      - 21,474
      - r22_signoff_pass.rst
+   * - r23
+     - a8498e1 (branch trunk-ndr) for the eco stage on, r20's stages before it (same inputs)
+     - eco stage with the trunk's wide-wire rule on M6 and M7, final database, GDS, sign-off and own checks: SIGNOFF FAIL, 26 passed, failed slack and electrical; own checks all pass (clock insertion 307.7 ps at SS); then the branch's threshold-voltage stage (e0d6f41) on that block: setup swaps to +9.7 ps on the flow's extraction, stopped on one slew pin
+     - 131,115 placed
+     - -13.6 (sign-off); +8.3 after the eco repair, before rerouting; -13.55 on the flow's final report
+     - -60.0 (sign-off, 12 endpoints)
+     - +3.7 ps at FF (+27.5 at SS, +16.1 at TT)
+     - 0
+     - 0 router violations; drc and lvs pass
+     - 21,436
+     - r23_trunk_rule.rst

@@ -10,7 +10,7 @@ and cost to the mode decision, which emits or drops the levels. Twelve instances
 The picture shows the routed block of run r22: the six stores in two columns with their pins facing the central
 band, the rate-table register files at the center, the placement density of the cells in color and the M4 and M7
 shapes, with the chain band's M7 straps running north to south between the columns. The routed clock of the same
-run is in `runs/r22_clock.png` (runs r21's and r18's in `runs/r21_clock.png` and `runs/r18_clock.png`).
+run is in `runs/r22_clock.png` (runs r21's and r18's in `runs/r21_clock.png` and `runs/r18_clock.png`; run r23's wide-rule trunk, which was not signed off, in `runs/r23_clock.png`).
 
 ## Targets and results
 
@@ -79,14 +79,18 @@ command and the own checks; CI (`make ci`).
 
 Open:
 
-- Clock insertion at SS is 387.9 ps against 350 (`own:check-clock`, run r22). On r21's sign-off parasitics the
-  latest register's clock reaches the root buffer at the die center 143 ps after the pin and the quadrant buffer at
-  227 ps: the trunk's wires carry much of the delay (the pin net alone 3.4 kohm and 40 fF), and its buffers are
-  SLVT already, so a threshold swap of the clock cells changed nothing (388.1 ps). Branch `trunk-ndr` gives the 25
-  trunk nets a rule of 0.16 um on M6 and M7 in the eco stage (`flow/clock_trunk.tcl` there); what-ifs in static
-  timing with the trunk's resistance scaled by 0.25 to 0.5 gave 330 to 334 ps and 64 ps of skew. It has not run:
-  global routing of the rule took 30 extra iterations on r21's block and dropped it on one net, and run r12's
-  double-width rule never cleared its overflow, so the branch routes the trunk globally at the default width.
+- Clock insertion at SS is 387.9 ps against 350 on the signed-off block (`own:check-clock`, run r22). Most of it
+  sits in the trunk's wires (the pin net alone 3.4 kohm and 40 fF on r21's parasitics), and the trunk's buffers
+  are SLVT already. Run r23 (branch `trunk-ndr`, `runs/r23_trunk_rule.rst`) routed the 25 trunk nets at a rule of
+  0.16 um on M6 and M7 in the eco stage: insertion 307.7 ps at SS and 227.1 at FF, skew 65.6 and 58.6 ps, and the
+  own checks all passed, drc and routing too. But its sign-off failed: setup -13.6 ps at SS (12 endpoints), since
+  the repair before rerouting estimated the trunk from placement and the routed trunk turned the skew against some
+  paths, and slew 334.9 ps against 320 at `_149833_/A2`, a 102 um net of one BUFx3 laid again by the eco stage's
+  route. The branch's threshold-voltage stage (`flow/vt_eco.tcl`) took setup to +9.7 ps on the flow's extraction
+  of that block by 15 swaps, but an SLVT driver left that slew at 321.6 ps, so it stopped; no sign-off ran on the
+  swapped block. The main flow stays r22's. The next attempt needs the trunk's routed parasitics in the repair (the
+  rule in the route stage, ahead of the eco stage's extraction) and a buffer on nets near the slew limit before the
+  eco stage's route.
 - The worst hold at sign-off is +2.6 ps at FF, on a scan-input path of the decision stage's neighbor state;
   setup at SS is +4.4 ps. Both pass with little margin.
 - The eco stage (`make eco`, `flow/route_extract.tcl` and `flow/route_eco.tcl`) repairs the routed block and
