@@ -110,9 +110,10 @@ Why slew missed
 ``_149833_/A2`` is the only load of ``net12654`` (36.0 fF in the flow's extraction), driven by ``place12655``, a
 BUFx3 of LVT whose own input slew is 130.9 ps; the flow's extraction reads the same 334.9 ps as sign-off. The driver sits at
 x = 119.7 um and its load at x = 222.3 um on the same row, fed from ``_149828_`` at x = 82.8 um. In a probe on
-the flow's extraction, the driver swapped to SLVT gave 321.6 ps, and its own driver swapped to SLVT as well 321.5. The net
-is one of those that the eco stage's detailed route laid again, and the repair before it had estimated it from
-placement.
+the flow's extraction, the driver swapped to SLVT gave 321.6 ps, and its own driver swapped to SLVT as well 321.5.
+On the route stage's extraction, before the eco stage, the same pin read 281.5 ps (a probe on ``5_route.odb``
+with ``5_4_route_eco_in.spef``): the eco stage's route of the whole block again added 53 ps to it, beyond any slew
+margin that the repair before that route could hold.
 
 Threshold-voltage eco after the run
 -----------------------------------

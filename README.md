@@ -89,8 +89,8 @@ Open:
   route. The branch's threshold-voltage stage (`flow/vt_eco.tcl`) took setup to +9.7 ps on the flow's extraction
   of that block by 15 swaps, but an SLVT driver left that slew at 321.6 ps, so it stopped; no sign-off ran on the
   swapped block. The main flow stays r22's. The next attempt needs the trunk's routed parasitics in the repair (the
-  rule in the route stage, ahead of the eco stage's extraction) and a buffer on nets near the slew limit before the
-  eco stage's route.
+  rule in the route stage, ahead of the eco stage's extraction) and a repair of slew after the eco stage's route, which took that pin from 281.5 to 334.9 ps. Branch
+  `trunk-ndr` now sets the rule in the route stage; that has not run.
 - The worst hold at sign-off is +2.6 ps at FF, on a scan-input path of the decision stage's neighbor state;
   setup at SS is +4.4 ps. Both pass with little margin.
 - The eco stage (`make eco`, `flow/route_extract.tcl` and `flow/route_eco.tcl`) repairs the routed block and
