@@ -115,7 +115,7 @@ Open:
   functional period, which sign-off never times (the functional mode holds it at 0 and the shift mode runs at
   5.0 ns). In r12 those paths read -59.6 ps with the fitted wire values, and r22's final report -1.32 ps.
 - Timing on this machine, 14 threads (r20 to r22): synthesis to the tree stage about 1 h, global routing 70.7
-  minutes, detailed routing 1 h 53 min, the eco stage 2 h 8 min (r21) to 2 h 17 min (r22), final report and GDS
+  minutes, detailed routing 1 h 53 min, the eco stage 2 h 8 min (r21) to 2 h 17 min (r22; 2 h 10 min in r23), final report and GDS
   17 to 20 minutes, sign-off about 57 minutes; r20's 4 h 9 min to the eco stage and r22's eco, final and sign-off
   add up to about 7.5 hours for a whole `make signoff` from an empty folder. r18 on another machine with ten
   threads took about half as long per stage. The scan shift simulation (30 minutes in r21, 62 in r22, in Icarus)
