@@ -101,9 +101,13 @@ Open:
 - r22 did not rebuild the stages before the eco stage: they are r20's, built in one command from an empty folder
   with the same inputs.
 - Release 1.0 is tagged on r18 as it stands, not signed off. The release asks for one `make signoff` from a clean
-  checkout with an empty build folder, about 7.5 hours on this machine, which has not been run on r22's flow; no
+  checkout with an empty build folder, about 7.5 hours on this machine, more than one working session here; no
   release is tagged on r22. r18 was built by five make commands at successive commits, each keeping the earlier
-  stages because their inputs were unchanged, not by one uninterrupted command.
+  stages because their inputs were unchanged, not by one uninterrupted command. A release build of r22's flow
+  has begun the same way, in a fresh clone with an empty build folder kept on this machine, at 14 threads:
+  synthesis to global routing at commit a8498e1 and detailed routing at 1ef5577, neither of which changes those
+  stages' inputs. Its placement and tree databases are byte for byte those of r20, and global routing's repair
+  reports the same counts. Detailed routing took 1 h 38 min and its database is byte for byte r20's. The eco stage, the final stage, the views, the sign-off command and the own checks remain, about 3.5 hours.
 - A surviving mutant without a port-level test: the fold-only term of a subblock-sum clock-gate enable, which
   the scheduler as built never exercises alone (`runs/r07_function_signoff.rst`).
 - A claim can wait one slot turn in rare cases, which is not counted in `WAIT_COUNT` and not checked.
