@@ -24,7 +24,7 @@ the store inputs hold margin. The floorplan document gives the delay budget of e
 ``reg_clk`` drives a pin buffer and one level of leaf buffers. The insertion delay that the chip must match is the
 mean arrival at the block's registers, which ``make check-clock`` gives for each run.
 
-.. list-table:: Clock arrival at the registers, run r22, routed (``make check-clock``)
+.. list-table:: Clock arrival at the registers, release run r24, routed (``make check-clock``)
    :header-rows: 1
 
    * - Clock and corner
@@ -99,10 +99,10 @@ what sign-off allows within one block. The stack is timed with the clock of ``no
 early. Note that the two trees share no path in the stack, so each tree's 5% derate adds its own spread on top of
 the 30 ps.
 
-Results of run r22
-~~~~~~~~~~~~~~~~~~
+Results of the release run r24
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make check-stack`` passed in run r22's ``make signoff``. The worst seam paths, each with the ``north`` clock
+``make check-stack`` passed in run r24's ``make signoff``. The worst seam paths, each with the ``north`` clock
 offset that makes it worst, are:
 
 .. list-table::
@@ -173,7 +173,7 @@ The block's supply pins are its M7 straps, 0.544 um wide every 10.8 um, with one
 file. Nothing of the block is on M8 or M9. The
 chip's M8 straps are assumed every 21.6 um across the block, and the block's static IR drop of 3% of the supply is
 measured from the crossings of those straps with the block's M7 straps. The drop in the chip's own M8 and M9, and
-in its bumps, is the chip's budget and comes on top of the block's. Run r22's sign-off measured the block's drop
+in its bumps, is the chip's budget and comes on top of the block's. Run r24's sign-off measured the block's drop
 at 2.05% (12.9 mV) from those crossings.
 
 Pins
@@ -232,7 +232,7 @@ clock-to-output and the latest clock arrival with the late view, hold, early clo
 clock arrival with the early view. It fails on a difference over 10 ps or an arc that it cannot pair. No port arc
 starts or ends at a memory.
 
-.. list-table:: Worst difference between view and full-instance timing, run r22 (ps)
+.. list-table:: Worst difference between view and full-instance timing, release run r24 (ps)
    :header-rows: 1
 
    * - Corner

@@ -4,9 +4,8 @@ Runs
 Each row is one run of the flow on the full design. WNS and TNS are setup figures at the slow corner (SS) in
 functional mode, from the flow's own report at the stage reached: with placement parasitics and ideal clocks up
 to placement repair, with propagated clocks after the tree, and with global-route parasitics at global routing, and from the sign-off command with extracted parasitics once
-routed. ``runs/signoff.csv`` holds the main figures of the last full sign-off run of the signed-off block (r22; run r23's
-block failed, and its figures are in its record); it is written by
-``signoff run --record``.
+routed. ``runs/signoff.csv`` holds the main figures of the release run r24, the signed-off block (identical to r22's;
+run r23's block failed, and its figures are in its record); it is written by ``signoff run --record``.
 Hold is not timed before the clock tree. A record of each run that decided something is in this folder.
 
 The RTL is frozen at commit 76b95ef: every run from r05 on uses it, and a later change needs a reason from a
@@ -301,3 +300,14 @@ report, a review or a failing test.
      - 0 router violations; drc and lvs pass
      - 21,436
      - r23_trunk_rule.rst
+   * - r24, release
+     - a8498e1 (synthesis to global routing), 1ef5577 (detailed routing), 7c0c70c (eco, final, views, sign-off and own checks), from an empty build folder; same inputs as r20 and r22
+     - release run, three make commands on one build folder: GDS, sign-off and own checks; SIGNOFF PASS, 28 passed; own checks pass but clock insertion at SS (387.9 ps); every database byte for byte r20's and r22's but global routing's (28 bytes)
+     - 131,628 placed
+     - +4.4 (sign-off)
+     - 0
+     - +2.6 ps at FF (+28.2 at SS, +14.4 at TT)
+     - 0
+     - 0 router violations; drc and lvs pass
+     - 21,474
+     - r24_release_run.rst

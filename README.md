@@ -5,54 +5,59 @@ Oland-RDOQ is the transform-skip rate-distortion quantizer of a VVC encoder, har
 each coefficient's level against a rate table captured per coding unit, and returns each block's rate, distortion
 and cost to the mode decision, which emits or drops the levels. Twelve instances are abutted in two columns of six.
 
-![Routed block of run r22](runs/layout.png)
+![Routed block of the release run r24](runs/layout.png)
 
-The picture shows the routed block of run r22: the six stores in two columns with their pins facing the central
+The picture shows the routed block of the release run r24 (made from run r22's database, which is byte for byte
+r24's; the picture of r24's differs in no pixel): the six stores in two columns with their pins facing the central
 band, the rate-table register files at the center, the placement density of the cells in color and the M4 and M7
 shapes, with the chain band's M7 straps running north to south between the columns. The routed clock of the same
-run is in `runs/r22_clock.png` (runs r21's and r18's in `runs/r21_clock.png` and `runs/r18_clock.png`; run r23's wide-rule trunk, which was not signed off, in `runs/r23_clock.png`).
+block is in `runs/r22_clock.png` (runs r21's and r18's in `runs/r21_clock.png` and `runs/r18_clock.png`; run r23's wide-rule trunk, which was not signed off, in `runs/r23_clock.png`).
 
 ## Targets and results
 
-Figures come from the RTL of commit 76b95ef, which is frozen, and from the run named in each row (`runs/`). Run
-r22 ran `make signoff NUM_CORES=14 SIGNOFF_JOBS=8 OWN_JOBS=4 SIGNOFF_ARGS=--record` with the flow of commit
-cff4b3d; the stages from synthesis to detailed routing came from run r20, which built them in one command from an
-empty build folder at 0784a66, and were kept because their inputs are unchanged since; the eco stage and the final
-stage ran in r22, and the views, the sign-off command and the own checks ran at commit fb137c8, whose changes
-since cff4b3d are outside those stages' inputs (`runs/r22_signoff_pass.rst`). The sign-off command ended
+Figures come from the RTL of commit 76b95ef, which is frozen, and from the run named in each row (`runs/`). The
+release run r24 (`runs/r24_release_run.rst`) built the block from an empty build folder in a fresh clone at 14
+threads, as three make commands on that one build folder, since a whole `make signoff` (about 7.5 hours here) is
+longer than a working session: synthesis to global routing at commit a8498e1, detailed routing at 1ef5577, and
+`make signoff NUM_CORES=14 SIGNOFF_JOBS=8 OWN_JOBS=4 SIGNOFF_ARGS=--record` at commit 7c0c70c for the eco and final
+stages, the views, the sign-off command and the own checks; each command kept the stages before it because their
+inputs were unchanged, and no commit in between changes those stages' inputs. The release is 7c0c70c, tagged
+`v1.0`. r24's placement, tree, routed, eco and final databases are byte for byte those of runs r20 and r22, and
+its `runs/signoff.csv` is r22's. The sign-off command ended
 **`SIGNOFF PASS rdoq: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`**. Setup, hold,
 slew, capacitance and clock-pin slew pass at every corner, and DRC, LVS, equivalence, IR drop and the gate-level
 runs pass. One target of the requirements is still missed, by the project's own check: the clock insertion delay
-at SS, 387.9 ps against 350 (`own:check-clock` on the pending list). Every other own check passes.
+at SS, 387.9 ps against 350 (`own:check-clock` on the pending list), so `make signoff` ends in error on the own
+checks. Every other own check passes.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Compute clock, setup at SS | 841.75 ps | met: WNS +4.4 ps (`u_sched.select_same` to `u_sched.look_table[1]`); TT +93.3 ps, FF +132.7 ps | r22 |
-| Hold | 0 ps at every corner | met: +28.2 ps at SS, +14.4 ps at TT, +2.6 ps at FF (a scan-input path of the neighbor state) | r22 |
-| Register clock | 4.0 ns | met (no failing reg_clk path in sign-off's slack check) | r22 |
-| Uncertainty and derates | 25 ps setup, 8 ps hold, 5% OCV | in both SDCs; sign-off sdc passes | r22 |
-| Port budgets (md, chain, register port) | 547, 295 (521.75 outside), 1,700 ps | met: worst chain path inside 218.8 ps at SS (job_s_data[135]) | `make check-chain-paths`, r22 |
-| Clock insertion, skew and port registers | 350 ps, 80 ps, 25 ps | missed at SS: insertion 387.9 ps; skew 75.0 ps and port register -22.1 ps met; FF met: 296.6, 67.7, +20.9 ps | `make check-clock`, r22 |
-| Clock-pin slew and port skew (sign-off) | 60 ps at TT, 5% of the period | met: 53.8 ps, none of 29,934 register clock pins over; port skew 22.1 ps at SS | r22 |
-| Slew and capacitance | Liberty limits | met: worst slew 308 ps of 320 at SS, capacitance 19.36 fF of 23.04 at FF | r22 |
-| SLVT share | at most 32% of cells | 3.8% of the logic cells | `make check-slvt`, r22 |
-| Starting utilization | 54% | 54.05% | `make check-utilization`, r22 |
+| Compute clock, setup at SS | 841.75 ps | met: WNS +4.4 ps (`u_sched.select_same` to `u_sched.look_table[1]`); TT +93.3 ps, FF +132.7 ps | r24 |
+| Hold | 0 ps at every corner | met: +28.2 ps at SS, +14.4 ps at TT, +2.6 ps at FF (a scan-input path of the neighbor state) | r24 |
+| Register clock | 4.0 ns | met (no failing reg_clk path in sign-off's slack check) | r24 |
+| Uncertainty and derates | 25 ps setup, 8 ps hold, 5% OCV | in both SDCs; sign-off sdc passes | r24 |
+| Port budgets (md, chain, register port) | 547, 295 (521.75 outside), 1,700 ps | met: worst chain path inside 218.8 ps at SS (job_s_data[135]) | `make check-chain-paths`, r24 |
+| Clock insertion, skew and port registers | 350 ps, 80 ps, 25 ps | missed at SS: insertion 387.9 ps; skew 75.0 ps and port register -22.1 ps met; FF met: 296.6, 67.7, +20.9 ps | `make check-clock`, r24 |
+| Clock-pin slew and port skew (sign-off) | 60 ps at TT, 5% of the period | met: 53.8 ps, none of 29,934 register clock pins over; port skew 22.1 ps at SS | r24 |
+| Slew and capacitance | Liberty limits | met: worst slew 308 ps of 320 at SS, capacitance 19.36 fF of 23.04 at FF | r24 |
+| SLVT share | at most 32% of cells | 3.8% of the logic cells | `make check-slvt`, r24 |
+| Starting utilization | 54% | 54.05% | `make check-utilization`, r24 |
 | Aspect ratio | 1.5:1, long edges north and south | 1.50 | r05 |
-| Die area | at most 55,400 um2, the frozen netlist at 54% | 55,387.4 um2 | r22 |
-| Chained pins | same layer and x north and south | 430 pairs on M5, none mismatched | `make check-pins`, r22 |
-| Routing layers | M1 to M7 | signals on M2 to M7, nothing on M8 or M9; router checker 0 violations | r22 |
-| DRC | no class of error beyond a stock block's | met on the deck's windows; the GDS holds every wire, via and pin of the database | r22 |
-| Static IR drop | 3%, fed at the assumed M8 crossings | 2.05% | r22 |
-| Equivalence of the final netlist | equal to the RTL | proved (sign-off rtl and equiv) | r22 |
-| Timing views | within 10 ps of full-instance timing | met: late and early views of each corner within 3.68 ps at SS, 3.14 at TT, 2.92 at FF (late clock-to-output of md_valid); early clock-to-output within 3.23 ps | `make check-liberty`, r22 |
-| Two-instance stack | every seam path meets setup and hold at SS and FF | met: worst setup 366.3 ps at SS, worst hold 22.0 ps at FF, with 30 ps between the instances' clk pins | `make check-stack`, r22 |
-| Throughput | block_cycles x lanes <= 2,048 | 704 x 2 = 1,408; small blocks 0.697 coefficients a lane a cycle | r22 |
-| Bench | every run passes | passes | r22 |
-| Coverage | 90% of lines and branches | 100% of lines and branches | r22 |
-| Mutants | 26 of 30 and 14 of 20 | 100% and 95% | r22 |
-| Power | recorded | 109.2 mW at SS on the sustained workload (clock 18.4, memories 54.0) | r22 |
-| Cells | 121,000 planned (the first synthesis at LANES=2 gave 120,886; the estimate of about 50,000 left out the per-slot prefetch tables, the 64 job records and the pipelining) | 120,687 after synthesis, 131,628 placed cells at LANES=2 (129,649 before the eco stage's repair) (146,981 after synthesis at LANES=4 in r01) | r22, r01 |
-| Scan chains | 8, 0 to 6 on clk, 7 on reg_clk | 8 chains of 29,934 flops; shift simulation passes on the final netlist | r22 |
+| Die area | at most 55,400 um2, the frozen netlist at 54% | 55,387.4 um2 | r24 |
+| Chained pins | same layer and x north and south | 430 pairs on M5, none mismatched | `make check-pins`, r24 |
+| Routing layers | M1 to M7 | signals on M2 to M7, nothing on M8 or M9; router checker 0 violations | r24 |
+| DRC | no class of error beyond a stock block's | met on the deck's windows; the GDS holds every wire, via and pin of the database | r24 |
+| Static IR drop | 3%, fed at the assumed M8 crossings | 2.05% | r24 |
+| Equivalence of the final netlist | equal to the RTL | proved (sign-off rtl and equiv) | r24 |
+| Timing views | within 10 ps of full-instance timing | met: late and early views of each corner within 3.68 ps at SS, 3.14 at TT, 2.92 at FF (late clock-to-output of md_valid); early clock-to-output within 3.23 ps | `make check-liberty`, r24 |
+| Two-instance stack | every seam path meets setup and hold at SS and FF | met: worst setup 366.3 ps at SS, worst hold 22.0 ps at FF, with 30 ps between the instances' clk pins | `make check-stack`, r24 |
+| Throughput | block_cycles x lanes <= 2,048 | 704 x 2 = 1,408; small blocks 0.697 coefficients a lane a cycle | r24 |
+| Bench | every run passes | passes | r24 |
+| Coverage | 90% of lines and branches | 100% of lines and branches | r24 |
+| Mutants | 26 of 30 and 14 of 20 | 100% and 95% | r24 |
+| Power | recorded | 109.2 mW at SS on the sustained workload (clock 18.4, memories 54.0) | r24 |
+| Cells | 121,000 planned (the first synthesis at LANES=2 gave 120,886; the estimate of about 50,000 left out the per-slot prefetch tables, the 64 job records and the pipelining) | 120,687 after synthesis, 131,628 placed cells at LANES=2 (129,649 before the eco stage's repair) (146,981 after synthesis at LANES=4 in r01) | r24, r01 |
+| Scan chains | 8, 0 to 6 on clk, 7 on reg_clk | 8 chains of 29,934 flops; shift simulation passes on the final netlist | r24 |
 
 Figures that rest on the memories' typical-only timing views are estimates: every path into or out of a store
 or register file, at every corner.
@@ -69,17 +74,23 @@ stages (scan insertion and stitching, timing-driven global placement, chain outp
 scripted clock tree with its upper nets on M6 and M7, wire values fitted to extraction, global routing with
 repair margins, detailed routing on doubled gcells with a guard on the DC clock gates, fill, the repair after
 routing with the split of the slowest gated leaf clock nets, final report and GDS); the sign-off command's verdict,
-SIGNOFF PASS with nothing pending under it (r22): setup, hold, slew and capacitance at every corner, clock-pin slew
+SIGNOFF PASS with nothing pending under it (release run r24): setup, hold, slew and capacitance at every corner, clock-pin slew
 and port skew, DRC on the deck's windows and LVS by tracing, equivalence, IR drop, power and the gate-level runs;
-the clock tree's skew and port-register targets at SS and FF and its insertion at FF (r22); the chain-path budgets
-(r22); the hand-off views, late and early at SS, TT and FF (`make views`), within 10 ps of full-instance timing
-(r22); the two-instance stack check (r22); the power feed points at the assumed M8 crossings; the project's own
+the clock tree's skew and port-register targets at SS and FF and its insertion at FF (r24); the chain-path budgets
+(r24); the hand-off views, late and early at SS, TT and FF (`make views`), within 10 ps of full-instance timing
+(r24); the two-instance stack check (r24); the power feed points at the assumed M8 crossings; the project's own
 sign-off checks, each seen to reject a bad input; `make signoff`, which rebuilds to GDS and runs the sign-off
-command and the own checks; CI (`make ci`).
+command and the own checks; CI (`make ci`); release 1.0 (`v1.0`, commit 7c0c70c, run r24).
 
 Open:
 
-- Clock insertion at SS is 387.9 ps against 350 on the signed-off block (`own:check-clock`, run r22). Most of it
+- Clock insertion at SS is 387.9 ps against 350 on the signed-off block (`own:check-clock`, release run r24, as
+  in r22). Three different attempts have missed it on a block that passes sign-off, each with its record: r12
+  (a double-width rule on the tree's upper nets, which global routing could not route, then those nets on M6 and
+  M7 at the default width: 435.5 ps at global routing, `runs/r12_tree_layers_fitted_rc.rst`), r14 and r15 (half
+  buffers and pin-net repeaters, and the pin buffer and root moved, each later than r13's tree, `runs/r14_r15_trunk_trials.rst`) and r23 (below), so it stays
+  on the pending list with the released figure; the best figure, 307.7 ps, is r23's, on a block that failed
+  sign-off. Most of it
   sits in the trunk's wires (the pin net alone 3.4 kohm and 40 fF on r21's parasitics), and the trunk's buffers
   are SLVT already. Run r23 (branch `trunk-ndr`, `runs/r23_trunk_rule.rst`) routed the 25 trunk nets at a rule of
   0.16 um on M6 and M7 in the eco stage: insertion 307.7 ps at SS and 227.1 at FF, skew 65.6 and 58.6 ps, and the
@@ -88,7 +99,7 @@ Open:
   paths, and slew 334.9 ps against 320 at `_149833_/A2`, a 102 um net of one BUFx3 laid again by the eco stage's
   route. The branch's threshold-voltage stage (`flow/vt_eco.tcl`) took setup to +9.7 ps on the flow's extraction
   of that block by 15 swaps, but an SLVT driver left that slew at 321.6 ps, so it stopped; no sign-off ran on the
-  swapped block. The main flow stays r22's. The next attempt needs the trunk's routed parasitics in the repair (the
+  swapped block. The main flow is the released one (r22's, rebuilt in r24). The next attempt needs the trunk's routed parasitics in the repair (the
   rule in the route stage, ahead of the eco stage's extraction) and a repair of slew after the eco stage's route, which took that pin from 281.5 to 334.9 ps. Branch
   `trunk-ndr` now sets the rule in the route stage; that has not run.
 - The worst hold at sign-off is +2.6 ps at FF, on a scan-input path of the decision stage's neighbor state;
@@ -98,16 +109,11 @@ Open:
   kept wires stopped with DRT-1231 in runs r19 and r20 and with DRT-0206 in r20 (`runs/r19_eco_stage.rst`,
   `runs/r20_eco_retry.rst`), so the stage keeps no wire. Slack came out at +4.4 ps setup and +2.6 ps hold at
   sign-off against +8.6 and +12.0 on the repair's estimate.
-- r22 did not rebuild the stages before the eco stage: they are r20's, built in one command from an empty folder
-  with the same inputs.
-- Release 1.0 is tagged on r18 as it stands, not signed off. The release asks for one `make signoff` from a clean
-  checkout with an empty build folder, about 7.5 hours on this machine, more than one working session here; no
-  release is tagged on r22. r18 was built by five make commands at successive commits, each keeping the earlier
-  stages because their inputs were unchanged, not by one uninterrupted command. A release build of r22's flow
-  has begun the same way, in a fresh clone with an empty build folder kept on this machine, at 14 threads:
-  synthesis to global routing at commit a8498e1 and detailed routing at 1ef5577, neither of which changes those
-  stages' inputs. Its placement and tree databases are byte for byte those of r20, and global routing's repair
-  reports the same counts. Detailed routing took 1 h 38 min and its database is byte for byte r20's. The eco stage, the final stage, the views, the sign-off command and the own checks remain, about 3.5 hours.
+- Release 1.0 (`v1.0`, commit 7c0c70c) comes from run r24, which was made as three make commands on one build
+  folder kept on this machine, begun empty in a fresh clone, not as one uninterrupted `make signoff`: a whole run
+  takes about 7.5 hours, more than a working session here. Each command kept the earlier stages because their
+  inputs were unchanged (`runs/r24_release_run.rst`). The release is not fully signed off: the sign-off command
+  passes, and the clock insertion at SS above is missed.
 - A surviving mutant without a port-level test: the fold-only term of a subblock-sum clock-gate enable, which
   the scheduler as built never exercises alone (`runs/r07_function_signoff.rst`).
 - A claim can wait one slot turn in rare cases, which is not counted in `WAIT_COUNT` and not checked.
@@ -118,11 +124,11 @@ Open:
 - The flow's constraints leave `scan_en` free, so global routing repairs clock-gating checks from `scan_en` at the
   functional period, which sign-off never times (the functional mode holds it at 0 and the shift mode runs at
   5.0 ns). In r12 those paths read -59.6 ps with the fitted wire values, and r22's final report -1.32 ps.
-- Timing on this machine, 14 threads (r20 to r22): synthesis to the tree stage about 1 h, global routing 70.7
-  minutes, detailed routing 1 h 53 min, the eco stage 2 h 8 min (r21) to 2 h 17 min (r22; 2 h 10 min in r23), final report and GDS
-  17 to 20 minutes, sign-off about 57 minutes; r20's 4 h 9 min to the eco stage and r22's eco, final and sign-off
+- Timing on this machine, 14 threads (r20 to r24): synthesis to the tree stage about 1 h, global routing 70.7
+  (r20) to 77.2 (r24) minutes, detailed routing 1 h 38 min (r24) to 1 h 53 min, the eco stage 2 h 8 min (r21) to 2 h 17 min (r22; 2 h 10 min in r23 and r24), final report and GDS
+  17 to 20 minutes, sign-off 57 (r22) to 61 (r24) minutes; r20's 4 h 9 min to the eco stage and r22's eco, final and sign-off
   add up to about 7.5 hours for a whole `make signoff` from an empty folder. r18 on another machine with ten
-  threads took about half as long per stage. The scan shift simulation (30 minutes in r21, 62 in r22, in Icarus)
+  threads took about half as long per stage. The scan shift simulation (30 minutes in r21, 62 in r22, 59 in r24, in Icarus)
   runs beside the sign-off command.
 
 ## Using the repository
