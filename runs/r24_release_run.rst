@@ -41,8 +41,9 @@ theirs: ``3_place.odb``, ``4_cts.odb`` and ``5_route.odb`` with r20's, ``5_4_rou
 with r22's. ``5_1_grt.odb`` differs from r20's in 28 bytes, with the same repair counts in its log. In the eco
 stage the tool's lines repeat r22's: 9 gated leaf nets split, 34 buffers on 35 slew nets, 6 setup endpoints
 repaired (3 buffers removed, 1 threshold swap), 450 hold buffers on 1,841 endpoints, setup +8.6 ps and hold
-+12.0 ps on the repair's estimate; detailed routing of the whole block left 65,313, 8,696 and 7,527 violations
-after its first three iterations and none after iteration 7.
++12.0 ps on the repair's estimate; detailed routing of the whole block read 36,768, 7,255, 6,295, 189, 8, 10, 10 and 0
+violations at the end of iterations 0 to 7 (the router's progress lines, the figures of r22's record; its
+DRT-0199 counts were 65,313, 8,696, 7,527, 284, 29, 10, 10 and 0).
 
 The sign-off command's report names the hash of each input; between r24 and r22 only the GDS's hash differs
 (r22's GDS file was not kept, so the differing bytes were not located). ``runs/signoff.csv`` written by r24's
