@@ -101,7 +101,10 @@ Open:
   of that block by 15 swaps, but an SLVT driver left that slew at 321.6 ps, so it stopped; no sign-off ran on the
   swapped block. The main flow is the released one (r22's, rebuilt in r24). The next attempt needs the trunk's routed parasitics in the repair (the
   rule in the route stage, ahead of the eco stage's extraction) and a repair of slew after the eco stage's route, which took that pin from 281.5 to 334.9 ps. Branch
-  `trunk-ndr` now sets the rule in the route stage; that has not run.
+  `trunk-ndr` now sets the rule in the route stage. That stage ran once (r25, at f3f94cd on r20's global
+  routing, 14 threads, in a build folder kept on this machine, not recorded in `runs/`): the rule went on the 25
+  trunk nets and detailed routing ended with 0 violations after iteration 7, in 2 h 17 min. The eco stage, the
+  final stage and the sign-off on it have not run.
 - The worst hold at sign-off is +2.6 ps at FF, on a scan-input path of the decision stage's neighbor state;
   setup at SS is +4.4 ps. Both pass with little margin.
 - The eco stage (`make eco`, `flow/route_extract.tcl` and `flow/route_eco.tcl`) repairs the routed block and
