@@ -298,6 +298,8 @@ ci-layout:
 	$(MAKE) check-flow NUM_CORES=$(NUM_CORES)
 	@echo "== ci: floorplan and scan targets"
 	$(MAKE) check-floorplan
+	@echo "== ci: trunk check on its fixtures"
+	$(MAKE) check-trunk-fixture
 
 clean-flow:
 	rm -rf $(BUILD)

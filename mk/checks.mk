@@ -20,7 +20,7 @@ check_session = (rm -f $(LOGS)/$(2).log; \
 	if grep -q '^check-[a-z-]*: $(strip $(4))' $(LOGS)/$(2).log; then echo "$(2): $(firstword $(4)) as required"; \
 	else echo "$(2): FAILED, no '$(strip $(4))' verdict in $(LOGS)/$(2).log"; exit 1; fi)
 
-.PHONY: checks checks-bad check-trunk check-trunk-bad check-clock check-slvt check-utilization check-pins check-chain-paths \
+.PHONY: checks checks-bad check-trunk check-trunk-bad check-trunk-fixture check-clock check-slvt check-utilization check-pins check-chain-paths \
 	check-clock-bad check-slvt-bad check-utilization-bad check-pins-bad check-chain-paths-bad
 
 checks: check-trunk check-clock check-slvt check-utilization check-pins check-chain-paths
@@ -70,6 +70,19 @@ $(BAD_SLVT)/1_synth.odb: $(RTL_FILES)
 # Clock trunk at the rule's width on M6 and M7
 check-trunk:
 	@$(call check_session,trunk,check_trunk,CHECK_ODB=$(abspath $(FINAL_ODB)) CHECK_WIDTH=0.16,PASS)
+
+# The trunk check on two small written databases: at the rule it must pass, with one branch at the default width
+# it must fail. It needs no flow run, so CI runs it.
+TRUNK_FIXTURE = $(BUILD)/trunk_fixture
+check-trunk-fixture:
+	@mkdir -p $(TRUNK_FIXTURE)
+	@for narrow in 0 1; do \
+		TRUNK_FIXTURE_NARROW=$$narrow TRUNK_FIXTURE_ODB=$(abspath $(TRUNK_FIXTURE))/trunk_$$narrow.odb \
+			$(ORFS) run RUN_SCRIPT=$(CHECK_SCRIPTS)/trunk_fixture.tcl RUN_LOG_NAME_STEM=trunk_fixture_$$narrow \
+			> /dev/null || { echo "check-trunk-fixture: FAILED writing fixture $$narrow"; exit 1; }; \
+	done
+	@$(call check_session,trunk,check_trunk_fixture,CHECK_ODB=$(abspath $(TRUNK_FIXTURE))/trunk_0.odb CHECK_WIDTH=0.16,PASS)
+	@$(call check_session,trunk,check_trunk_fixture_bad,CHECK_ODB=$(abspath $(TRUNK_FIXTURE))/trunk_1.odb CHECK_WIDTH=0.16,FAIL 1 segments)
 
 # The same trunk held to 0.2 um, which it must miss
 check-trunk-bad:
