@@ -92,7 +92,9 @@ read_extraction
 report_state "after the setup swaps, on the extraction"
 
 # Swap the drivers of pins near the slew limit to SLVT
-# The limit is lowered by the slew margin while the violators are listed, then the SDC is read again.
+# The limit is lowered by the slew margin while the violators are listed, then set back to the libraries'
+# default_max_transition of 320 ps, which the flow SDC does not set, so that reading the SDC again would leave the
+# lowered limit in place.
 set_max_transition [expr {320.0 * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0)}] [current_design]
 set slew_swaps 0
 foreach pin [slew_violators] {
@@ -103,7 +105,7 @@ foreach pin [slew_violators] {
   $inst swapMaster $faster
   incr slew_swaps
 }
-read_sdc $::env(RDOQ_ROOT)/flow/rdoq.flow.sdc
+set_max_transition 320 [current_design]
 puts "route_eco: $slew_swaps slew drivers swapped to SLVT"
 
 # Repair hold by slowing data-path cells to LVT where setup has room
@@ -133,7 +135,8 @@ for {set round 1} {$round <= 4} {incr round} {
     set best_room [expr {$::env(ECO_SETUP_MARGIN) + 15.0}]
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
-      if {[get_property $pin direction] ne "output" || [get_property $pin is_clock]} continue
+      # A block port has no cell (and no Liberty port, on which the timer's is_clock property would fail)
+      if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} continue
       set cell [get_cells -of_objects $pin]
       set inst [sta::sta_to_db_inst $cell]
       if {$inst eq "NULL" || [[$inst getMaster] isSequential] || [$inst isFixed]} continue
