@@ -324,23 +324,34 @@ report, a review or a failing test.
      - r25_trunk_rule_route.rst
    * - r26
      - dc95e11 and 59e7638, from an empty build folder
-     - global routing, stopped by hand in its hold repair (stalled at -40 ps with the 15 ps margin, 4,846 endpoints)
+     - global routing, stopped by hand in its hold repair (stalled at -40 ps of hold slack under the 15 ps margin, 4,846 endpoints)
      - not counted
      - +30.0 (global routing, after setup repair)
      - 0
-     - -40.0 ps with margin (global routing, stalled)
+     - -40.0 ps (global routing, stalled)
      - not read
      - not routed
      - not read
      - r26_one_route_trial.rst
    * - r27
      - b2cc9ee, on r26's stages up to the tree
-     - global routing with the trunk timed from its placement estimate; setup held the 30 ps margin, hold repair converging (-5.9 ps with the 15 ps margin after 330 iterations) when the session ended; not finished
+     - global routing, not finished; its figures are withdrawn, since the trunk's SPEF left every other net without wire (r28)
      - not counted
-     - +30 margin held (global routing)
-     - 0
-     - -5.9 ps with margin (global routing, in repair)
+     - withdrawn
+     - withdrawn
+     - withdrawn
      - not read
      - not routed
      - not read
      - r27_grt_trunk_estimate.rst
+   * - r28
+     - 7478a83 (5619a39 from the floorplan stage on), from an empty build folder
+     - global routing, stopped by hand in its hold repair (16,465 endpoints at about 35 a minute); repaired with no wire on any net but the trunk's, so its figures at global routing are not the block's
+     - not counted
+     - +0.39 (tree stage, placement estimate)
+     - 0
+     - +9.61 ps (tree stage, placement estimate)
+     - not read
+     - not routed
+     - not read
+     - r28_release_attempt.rst

@@ -38,7 +38,7 @@ the tree stage read setup +0.4 ps and hold +9.6 ps on the placement estimate.
 
 Global routing's hook found 19 nets still over 80 um (23 buffers). Pin access took 1,156 s and global routing
 528 s. Setup repair reached its 30 ps margin (``final ... 30.017``). Hold repair found 4,846 endpoints within the
-15 ps margin and did not converge: after 1,660 iterations its worst figure stood at -39.953 ps (margin included)
+15 ps margin and did not converge: after 1,660 iterations its worst hold slack stood at -39.953 ps (see the correction below)
 on ``u_decision.dshift_q[10][2]$_DFF_P_/SI`` for over 1,000 iterations, with TNS at -4,018 ps. The stage was
 stopped by hand 91 minutes after it started.
 
@@ -93,3 +93,9 @@ No database after the tree stage was kept. Detailed routing, the eco stage's swa
 check, the final stage and the sign-off did not run on this flow. The in-place path of the eco stage ran only as
 a dry run on the tree stage's database with placement parasitics (6 threshold swaps, setup -3.4 to +0.4 ps, no
 new cells needed), which shows that its commands run, not what they achieve on a routed block.
+
+Correction (run r28)
+--------------------
+
+The resizer's progress lines print the worst hold slack itself: the stall above was at -39.95 ps of slack, not
+"margin included" (``runs/r28_release_attempt.rst``).

@@ -64,3 +64,11 @@ What went unchecked
 
 The run did not finish in the session: no global-routing database, no detailed routing and no sign-off came of
 it. Whether the repair of slew with the annotation gives the same buffers as without it was not compared.
+
+Correction (run r28)
+--------------------
+
+The timer's ``read_spef`` replaces every net's parasitics, so after the trunk's SPEF was read no other net
+carried wire. The setup and hold figures above were read in that state and are withdrawn, and the hold figures
+are the worst slack itself, not slack with the margin included. ``runs/r28_release_attempt.rst`` gives the
+measurement and the fix.

@@ -104,21 +104,20 @@ Open:
   that missed the target, each with its record: r12 (`runs/r12_tree_layers_fitted_rc.rst`), r14 and r15
   (`runs/r14_r15_trunk_trials.rst`). Run r25 (`runs/r25_trunk_rule_route.rst`) set the rule in the route stage
   and routed clean after iteration 7.
-- The flow from commit dc95e11 on addresses both causes, and has not yet reached detailed routing. It sets the
-  trunk rule before the route stage's detailed routing (`flow/clock_trunk.tcl`), holds every net to 80 um of wire
-  from placement to global routing (derived in the floorplan document), splits the gated leaves over the tree's
-  leaf slew limit in the tree stage, repairs at global routing with 30 ps of setup and 15 ps of hold margin, and
-  repairs the routed block by threshold-voltage swaps in place, adding cells and routing again only for a logged
-  cause (`flow/route_eco.tcl`). Its first trial, r26 (`runs/r26_one_route_trial.rst`), stopped in global
-  routing's hold repair, which stalled at -40 ps (margin included) on a scan link: the trunk's global routes at
-  the default width put up to 60 ps of skew between root branches that the routed rule removes, so the repair
-  chases skew that detailed routing does not keep. From commit b2cc9ee global routing times the trunk from its
-  placement estimate instead (`flow/grt_repair.tcl`). In run r27 (`runs/r27_grt_trunk_estimate.rst`) setup then
-  held its 30 ps margin at global routing without repair, and hold repair converged (from -29.8 to -5.9 ps with
-  the 15 ps margin in 330 iterations) until the session ended with the stage unfinished. The repair of slew after
-  global routing took 42 minutes with the trunk annotation, against 3 in r26. Detailed routing, the eco stage's
-  swaps in place, `check-trunk`, the final stage and sign-off have not run on this flow, and the margins of the
-  new block against r24's are not yet known.
+- The flow from commit dc95e11 on addresses both causes, and has not yet reached sign-off. It sets the trunk rule
+  before the route stage's detailed routing (`flow/clock_trunk.tcl`), holds every net to 80 um of wire from
+  placement to global routing (derived in the floorplan document), splits the gated leaves over the tree's leaf
+  slew limit in the tree stage, repairs at global routing with 30 ps of setup and 15 ps of hold margin, and repairs
+  the routed block by threshold-voltage swaps in place, adding cells and routing again only for a logged cause
+  (`flow/route_eco.tcl`). Its first trial, r26 (`runs/r26_one_route_trial.rst`), stopped in global routing's hold
+  repair, which stalled at -40 ps of hold slack on a scan link: the trunk's global routes at the default width put
+  up to 60 ps of skew between root branches that the routed rule removes. Commit b2cc9ee then read the trunk's
+  placement estimate as SPEF over each global-route estimate, but the timer's `read_spef` replaces every net's
+  parasitics, so in runs r27 and r28 no other net carried wire while global routing repaired (measured in
+  `runs/r28_release_attempt.rst`: setup +0.39 to +91.59 ps, hold +9.61 to -29.82 ps on the tree database). r27's
+  figures at global routing are withdrawn, and r28, begun as the release run of 1.1 from an empty build folder,
+  was stopped in that repair. From commit e81387f each global-route estimate is written whole, the trunk's blocks
+  are replaced by their placement estimate and the file is read back, which gives the estimate's own slacks.
 - The worst hold at sign-off is +2.6 ps at FF, on a scan-input path of the decision stage's neighbor state;
   setup at SS is +4.4 ps. Both pass with little margin.
 - In release 1.0 the eco stage repairs the routed block and then routes it all again in detail (2 h 17 min at
