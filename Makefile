@@ -94,10 +94,17 @@ $(STAMPS)/place_repair.sha: $(STAMPS)/place.sha FORCE
 		--outputs $(RESULTS)/3_6_place_repaired.odb -- \
 		$(ORFS) $(FITTED_RC) $(REPAIR_LIMITS) run RUN_SCRIPT=$(CURDIR)/flow/place_repair.tcl RUN_LOG_NAME_STEM=3_6_place_repair
 
+# Hold margin of the tree stage's repair
+# Global routing repairs hold to its 15 ps margin with each buffer's nets routed again, 57 to 70 endpoints a minute
+# in run r29 (4,355 endpoints left by the tree stage's 10 ps, 76 minutes), where the tree stage's repair on the
+# placement estimate takes thousands of endpoints a minute. At 15 ps in the tree stage (trial r30) global routing
+# found 1,771 hold endpoints, for 3,986 more buffers in the tree stage (runs/r29_r30_grt_whole_spef.rst).
+CTS_MARGINS = HOLD_SLACK_MARGIN=15
+
 $(STAMPS)/cts.sha: $(STAMPS)/place_repair.sha FORCE
-	@$(STAGE) --name cts --stamp $@ --inputs $(CTS_INPUTS) --settings $(REPAIR_LIMITS) --outputs $(RESULTS)/4_cts.odb -- \
-		bash -c '$(ORFS) $(FITTED_RC) $(REPAIR_LIMITS) run RUN_SCRIPT=$(CURDIR)/flow/cts_stage.tcl RUN_LOG_NAME_STEM=4_1_cts && \
-		$(ORFS) $(FITTED_RC) $(REPAIR_LIMITS) do-4_cts'
+	@$(STAGE) --name cts --stamp $@ --inputs $(CTS_INPUTS) --settings $(REPAIR_LIMITS) $(CTS_MARGINS) --outputs $(RESULTS)/4_cts.odb -- \
+		bash -c '$(ORFS) $(FITTED_RC) $(REPAIR_LIMITS) $(CTS_MARGINS) run RUN_SCRIPT=$(CURDIR)/flow/cts_stage.tcl RUN_LOG_NAME_STEM=4_1_cts && \
+		$(ORFS) $(FITTED_RC) $(REPAIR_LIMITS) $(CTS_MARGINS) do-4_cts'
 
 # Wire parasitics fitted to run r11's extraction, from global routing on. The platform's layer values read the
 # worst paths' nets 14% light in capacitance, so repair at global routing saw setup 25 ps better than extraction.
