@@ -355,3 +355,25 @@ report, a review or a failing test.
      - not routed
      - not read
      - r28_release_attempt.rst
+   * - r29
+     - e81387f, on r28's stages up to the tree
+     - global routing, then detailed routing until the session's work ended (no routed database)
+     - 140,533 instances at global routing
+     - +30.7 (global routing, after repair)
+     - 0
+     - +14.0 ps (global routing, after repair with the 15 ps margin; 4,445 hold buffers)
+     - 0
+     - not routed
+     - 31,895.7 (instances, 58.7%)
+     - r29_r30_grt_whole_spef.rst
+   * - r30, trial
+     - e81387f and the tree stage's hold margin at 15 ps (merged as 9cb003a), on r28's stages up to placement repair
+     - tree stage (10,173 hold buffers), then global routing's repair until the session's work ended (1,771 hold endpoints, 210 setup endpoints repaired to +30.0 ps)
+     - not counted
+     - +30.0 (global routing, after setup repair)
+     - 0
+     - in repair
+     - not read
+     - not routed
+     - not read
+     - r29_r30_grt_whole_spef.rst

@@ -71,7 +71,8 @@ Each release is named by its commit; the repository holds no tags.
 | 1.0 | 7c0c70c | r24 | SIGNOFF PASS rdoq, 28 passed | clock insertion at SS, 387.9 ps against 350 (`own:check-clock`) |
 
 Release 1.1, which is to meet the insertion target on a signed-off block, has not been made. Its flow is on this
-branch from commit dc95e11 and has been run only as far as global routing (r26, r27).
+branch from commit dc95e11 and has been run as far as the start of detailed routing (r29). The release attempt
+r28, one `make signoff` from an empty build folder, was stopped in global routing (`runs/r28_release_attempt.rst`).
 
 ## Status
 
@@ -118,6 +119,12 @@ Open:
   figures at global routing are withdrawn, and r28, begun as the release run of 1.1 from an empty build folder,
   was stopped in that repair. From commit e81387f each global-route estimate is written whole, the trunk's blocks
   are replaced by their placement estimate and the file is read back, which gives the estimate's own slacks.
+  With it, r29 (`runs/r29_r30_grt_whole_spef.rst`) ended global routing at +30.7 ps setup and +14.0 ps hold with
+  no overflow, after repairing 226 setup and 4,355 hold endpoints (4,445 hold buffers). That repair took 76
+  minutes, since each hold buffer's nets are routed again; from commit 9cb003a on the tree stage repairs hold to the
+  same 15 ps on the placement estimate, which left 1,771 hold endpoints to global routing in trial r30. Detailed
+  routing, `check-trunk` on a routed block, the eco stage's swaps in place, the final stage and sign-off have not
+  run on this flow, and the margins of the new block against r24's are not yet known.
 - The worst hold at sign-off is +2.6 ps at FF, on a scan-input path of the decision stage's neighbor state;
   setup at SS is +4.4 ps. Both pass with little margin.
 - In release 1.0 the eco stage repairs the routed block and then routes it all again in detail (2 h 17 min at
@@ -142,7 +149,11 @@ Open:
   stage about 1 h, global routing 70.7 (r20) to 77.2 (r24) minutes, detailed routing 1 h 38 min (r24) to
   1 h 53 min, the eco stage 2 h 8 min (r21) to 2 h 17 min (r22), final report and GDS 17 to 20 minutes, sign-off
   57 (r22) to 61 (r24) minutes. In r26, with a 3-thread CI build beside it, synthesis to placement took 48 minutes,
-  and global routing spent 19 minutes in pin access and 9 in routing before its repairs. A whole `make signoff` has
+  and global routing spent 19 minutes in pin access and 9 in routing before its repairs. In r28, from an empty build
+  folder with nothing else running, synthesis to the tree took 75 minutes (synthesis 8, floorplan 5, global
+  placement 20, placement 19, placement repair 4.5, tree 18.5) and global routing 18 minutes in pin access and 8 in
+  routing (`runs/r28_release_attempt.rst`). In r29 global routing took 2 h 5 min, 76 minutes of it in timing
+  repair (`runs/r29_r30_grt_whole_spef.rst`). A whole `make signoff` has
   not been timed from an empty folder on an otherwise idle machine here. The scan shift simulation (30 minutes in
   r21, 62 in r22, 59 in r24, in Icarus) runs beside the sign-off command.
 
@@ -163,7 +174,9 @@ the flow, 6 sign-off jobs) passed in 1,387 s (23 min) at commit c2691e6 with not
 (38 min) at commit 5cf6ac4 beside a 14-thread `make signoff` of the block, in 2,522 s at commit 153478a, and in
 2,101 s (35 min) at commit 1d97b52 with nothing else running. With 3 cores for the flow and 2 sign-off jobs,
 beside a 14-thread build of the block, `make ci` took 2,962 s at commit bf1fd07, and 2,367 s once the checks
-after placement ran side by side and the reports were skipped. Most of what is left is synthesis (about 5
+after placement ran side by side and the reports were skipped. On every core, with the session's runs ended, CI
+passed in 2,210 s at commit 5d87603 (the time that `.ci/run` printed). CI also runs the trunk check on its two
+written fixtures (`make check-trunk-fixture`, seconds). Most of what is left is synthesis (about 5
 minutes), global placement (about 20 minutes, mostly the timing-driven resizer) and the early sign-off (7 to 10
 minutes in these runs), one after the other.
 
