@@ -49,7 +49,9 @@ mean arrival at the block's registers, which ``make check-clock`` gives for each
      - 14.2 ps
 
 ``rst_n`` and ``reg_rst_n`` are active low and asynchronous at the pins. Hold ``rst_n`` low for at least four
-``clk`` cycles and ``reg_rst_n`` for at least four ``reg_clk`` cycles. In the shift mode both clocks run at 5.0 ns
+``clk`` cycles and ``reg_rst_n`` for at least four ``reg_clk`` cycles. The compute domain works while ``reg_clk`` is
+stopped. ``reg_rst_n`` acts only on ``reg_clk`` edges, so reset the register domain with ``reg_clk`` running. In the
+shift mode both clocks run at 5.0 ns
 with ``scan_en`` high, and after a scan test you must reset both domains.
 
 ``inst_id`` must be tied to the instance's number, 0 to 11, and never changed while ``rst_n`` is high. The value 15
@@ -157,7 +159,7 @@ Mode decision
 -------------
 
 Results leave on ``md_*`` one a cycle at most, and the mode decision must answer each result once, in the order the
-results came, from the cycle after the result. An aborted job needs an answer too, and either answer frees it
+results came, from the cycle of the result. An aborted job needs an answer too, and either answer frees it
 without level beats.
 
 A store becomes empty only when every job in it has been answered and every emitted job's level beats have left.

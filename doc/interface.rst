@@ -15,7 +15,7 @@ Port                            Dir   Width  Edge   Clock     Use
 ``rst_n``                       in    1      west   async     compute reset, active low
 ``reg_clk``                     in    1      west             register-port clock, 4.0 ns
 ``reg_rst_n``                   in    1      west   async     register-port reset, active low
-``inst_id``                     in    4      west   clk       instance number, 0 to 14, tied by the chip
+``inst_id``                     in    4      west   clk       instance number, any of 0 to 14 (15 is the broadcast), tied by the chip
 ``job_s_valid``                 in    1      south  clk       job beat valid
 ``job_s_tag``                   in    24     south  clk       job beat tag
 ``job_s_data``                  in    256    south  clk       job beat data
@@ -60,15 +60,15 @@ relays run in every state of ``rst_n``, and a relayed idle beat keeps its tag an
 Job beats
 ---------
 
-================  =====================================================================
+================  ==========================================================================
 Tag bits          Field
-================  =====================================================================
+================  ==========================================================================
 3:0               instance (15 is a broadcast, used by table beats only)
-11:4              job id; for table beats, the table slot (0 to 23)
+11:4              job id (ignored in close beats); for table beats, the table slot (0 to 23)
 14:12             kind: 1 header, 2 table, 3 residual, 4 close; 0, 5, 6 and 7 are bad
-20:15             index: subblock scan index, or table word (0 to 4); 0 otherwise
+20:15             index: subblock scan index, or table word (0 to 4); 0 otherwise, and ignored
 23:21             reserved, ignored
-================  =====================================================================
+================  ==========================================================================
 
 The block takes a beat when ``job_s_valid`` is 1 and the instance equals ``inst_id``, or the instance is 15 and the
 kind is table. Other beats are only relayed. Broadcast headers, residual and close beats are ignored.
@@ -77,7 +77,7 @@ kind is table. Other beats are only relayed. Broadcast headers, residual and clo
 Kind       Data
 =========  ===================================================================================
 header     bits 1:0 ``log2(bw) - 2``, bits 3:2 ``log2(bh) - 2``, bits 8:4 table slot; rest ignored
-table      bits 63:0 the RT0 word, bits 127:64 the RT1 word, at word ``5*slot + index``
+table      bits 63:0 the RT0 word, bits 127:64 the RT1 word, at word ``5*slot + index``; rest ignored
 residual   16 residuals of one subblock, raster order (Oland-RDOQ specification, Scan order)
 close      ignored
 =========  ===================================================================================
@@ -90,23 +90,23 @@ its slot must not be written again until the job's cost has gone out.
 The block takes each of its own beats as follows. The open job is the last accepted job of the loading store while
 it still misses residual beats.
 
-============================================  ============================================================
-Beat                                          Effect
-============================================  ============================================================
-header, table slot 0 to 23, fits, record free  the open job is aborted; the job is opened in the loading store,
-                                              or in the lowest-numbered empty store when none is loading
-header, table slot 24 to 31                   the open job is aborted; the header is a bad beat
-header that does not fit, finds no empty      the open job is aborted; the header is an overrun
+==============================================  ============================================================
+Beat                                            Effect
+==============================================  ============================================================
+header, table slot 0 to 23, fits, record free   the open job is aborted; the job is opened in the loading store,
+                                                or in the lowest-numbered empty store when none is loading
+header, table slot 24 to 31                     the open job is aborted; the header is a bad beat, never an overrun
+header that does not fit, finds no empty        the open job is aborted; the header is an overrun
 store, or finds 64 jobs held
-residual of the open job, next index          written to the store
-residual of the open job, another index       the open job is aborted; the beat is ignored
-residual of another job id, or with no open   the open job, if any, is aborted; the beat is a dropped beat
+residual of the open job, next index            written to the store
+residual of the open job, another index         the open job is aborted; the beat is ignored and is not a dropped beat
+residual of another job id, or with no open     the open job, if any, is aborted; the beat is a dropped beat
 job
-close                                         the open job is aborted; the loading store, if any, is closed
-table, slot 0 to 23, index 0 to 4             written to RT0 and RT1 (own or broadcast)
-table with a bad slot or index                bad beat
-bad kind                                      bad beat; the open job is aborted when the job ids match
-============================================  ============================================================
+close                                           the open job is aborted; the loading store, if any, is closed
+table, slot 0 to 23, index 0 to 4               written to RT0 and RT1 (own or broadcast)
+table with a bad slot or index                  bad beat
+bad kind                                        bad beat; the open job is aborted when the job ids match
+==============================================  ============================================================
 
 Residual beats of a job whose header was refused are dropped beats. The words of an aborted job stay reserved in
 its store.
@@ -135,32 +135,33 @@ Mode-decision port
 store becomes empty, independently of ``md_valid``.
 
 The mode decision answers every result once, in the order of the results, with one cycle of ``md_emit`` or
-``md_drop`` and the job id on ``md_sel``. A decision is taken from the cycle after the job's ``md_valid``. A decision
+``md_drop`` and the job id on ``md_sel``. A decision is taken from the cycle in which the job's ``md_valid`` is 1. A decision
 whose ``md_sel`` is not the job id of the oldest unanswered result, that comes with both ``md_emit`` and ``md_drop``,
 or that comes with no result waiting, is dropped and counted as a selection error. A slot's result goes out before
-an abort that is ready in the same cycle, and aborts that wait together go out in an order that is free.
+an abort that is ready in the same cycle, and aborts that wait together go out one every two cycles, in cycles
+without a slot result, in an order that is free.
 
 Register port
 -------------
 
 The register port uses a four-phase handshake on ``reg_clk``. You raise ``csr_req`` with ``csr_write``,
 ``csr_addr`` and ``csr_wdata`` stable, and hold them until ``csr_ack`` rises. ``csr_rdata`` is valid while
-``csr_ack`` is high. You then lower ``csr_req``, and ``csr_ack`` falls after it. A new request may start once
-``csr_ack`` is low. Registers of the ``reg_clk`` domain answer within three ``reg_clk`` cycles. Compute registers
+``csr_ack`` is high. You then lower ``csr_req``, and ``csr_ack`` falls at the first ``reg_clk`` edge at which ``csr_req`` is 0. A new request may start once
+``csr_ack`` is low. Registers of the ``reg_clk`` domain and unused addresses answer within three ``reg_clk`` cycles. Compute registers
 answer after the request has crossed into the ``clk`` domain and back, within twelve ``reg_clk`` cycles while
 ``rst_n`` is high. While the compute domain is in reset, a request to a compute register waits and is answered after
 the reset ends. Writes to read-only registers and accesses to unused addresses are acknowledged and do nothing, and
-unused addresses read 0.
+unused addresses read 0. Bits above a register's fields read 0.
 
 =======  ===================  ======  ======  ===================================================================
 Address  Name                 Domain  Access  Contents
 =======  ===================  ======  ======  ===================================================================
 0x00     ``ID``               reg     RO      ``0x52440000 + 256*LANES + 1``
 0x01     ``SCRATCH``          reg     RW      32 bits, cleared by ``reg_rst_n``
-0x10     ``STATUS``           clk     RO      bits 5:0 empty stores, 11:6 running stores, 15:12 busy slots, 22:16 jobs held
-0x11     ``ERRORS``           clk     W1C     sticky: 0 abort, 1 bad beat, 2 dropped beat, 3 selection error, 4 job overrun
-0x12     ``ABORT_COUNT``      clk     RW0     aborted jobs
-0x13     ``BAD_COUNT``        clk     RW0     bad table beats and beats of a bad kind
+0x10     ``STATUS``           clk     RO      bits 5:0 empty stores, 11:6 running stores (a store claimed ahead counts from its claim), 15:12 busy slots, 22:16 jobs held
+0x11     ``ERRORS``           clk     W1C     sticky: 0 abort (set when the job is aborted), 1 bad beat, 2 dropped beat, 3 selection error, 4 job overrun
+0x12     ``ABORT_COUNT``      clk     RW0     aborted jobs, counted when the job is aborted
+0x13     ``BAD_COUNT``        clk     RW0     headers with a bad table slot, bad table beats and beats of a bad kind
 0x14     ``DROP_COUNT``       clk     RW0     residual beats that no job could take
 0x15     ``SEL_COUNT``        clk     RW0     selection errors
 0x16     ``OVERRUN_COUNT``    clk     RW0     headers that found no empty store or 64 jobs held
@@ -174,21 +175,21 @@ counter. ``rst_n`` clears every compute register.
 Where requests meet
 -------------------
 
-============================================================  =====================================================
-Case                                                          Outcome
-============================================================  =====================================================
-A write of 1 to an ``ERRORS`` bit in the cycle that sets it    the bit stays set
-A counter write in the cycle of a counted event               the counter reads 1 afterwards
-Table beat and prefetch read of the same word in one cycle     the read returns the old word; the chip must not let
-                                                              this happen (see Job beats)
-Result of a slot and an abort ready in one cycle              the slot's result goes out first
-Two decisions for one result                                  the second is a selection error
-``md_credit`` and a header for the new store in one cycle      the chip spends the credit only after it has seen it
-A close beat while the last job of the loading store is       that job is aborted, then the store is closed
+==============================================================  =====================================================
+Case                                                            Outcome
+==============================================================  =====================================================
+A write of 1 to an ``ERRORS`` bit in the cycle that sets it     the bit stays set
+A counter write in the cycle of a counted event                 the counter reads 1 afterwards
+Table beat and prefetch read of the same word in one cycle      the read returns the old word; the chip must not let
+                                                                this happen (see Job beats)
+Result of a slot and an abort ready in one cycle                the slot's result goes out first
+Two decisions for one result                                    the second is a selection error
+``md_credit`` and a header for the new store in one cycle       the chip spends the credit only after it has seen it
+A close beat while the last job of the loading store is         that job is aborted, then the store is closed
 incomplete
-A header that does not fit in the words left in the store     dropped and counted as an overrun
-Register request during ``reg_rst_n``                          ignored; the port is idle after the reset
-============================================================  =====================================================
+A header that does not fit in the words left in the store       dropped and counted as an overrun
+Register request during ``reg_rst_n``                           ignored; the port is idle after the reset
+==============================================================  =====================================================
 
 Resets
 ------
@@ -196,13 +197,15 @@ Resets
 After ``rst_n`` rises, the block takes a job beat that the job input register captures at the eighth rising edge of
 ``clk`` at which ``rst_n`` is high, or later. Earlier beats are relayed and otherwise ignored. While ``rst_n`` is
 low, and until that edge, ``md_valid`` and ``md_credit`` are 0, and ``md_emit`` and ``md_drop`` are ignored. The level
-bus relays its input unchanged during that time. Because the reset is synchronized, outputs and inputs obey
-this from the second rising edge of ``clk`` at which ``rst_n`` is low. The eighth-edge rule holds when ``rst_n``
+bus relays its input unchanged during that time. Because the reset is synchronized, ``md_emit`` and ``md_drop`` are
+ignored from the second rising edge of ``clk`` at which ``rst_n`` is low. Job beats are ignored and ``md_valid`` and
+``md_credit`` are 0 from the third, and the level bus only relays from the fourth. This holds for the first reset
+after power-up too. The eighth-edge rule holds when ``rst_n``
 rises away from a ``clk`` edge, and a release at the edge can move it by one cycle. The chip holds six credits again
 after the reset.
 
-After ``reg_rst_n`` rises, ``csr_ack`` is 0 and a request is taken at the first ``reg_clk`` edge at which ``csr_req``
-is 1 and ``reg_rst_n`` has been high for two edges.
+``csr_ack`` is 0 from the third rising edge of ``reg_clk`` at which ``reg_rst_n`` is low. After ``reg_rst_n`` rises,
+a request is taken from the third ``reg_clk`` edge at which ``reg_rst_n`` is high.
 
 Scan
 ----

@@ -219,7 +219,9 @@ Throughput
 With four lanes, four slots each take a step every four cycles, so the block retires two coefficients a cycle and a
 32x32 block every 512 cycles on average. With all slots busy, a 32x32 job takes 2,048 cycles from its first step to
 its result. A slot changes jobs without losing a step when its next job is in the same store or in a loaded store,
-because the next job's first residual word and rate table are fetched while the current job runs.
+because the next job's first residual word and rate table are fetched while the current job runs. The rates hold
+while a loaded store waits for every slot that needs one. Levels leave in decision order from finished stores only,
+so when most jobs are emitted, stores empty later and small jobs run slower.
 
 Stores and job flow
 -------------------
@@ -245,7 +247,8 @@ in place when its last job ends, and empty when every job in it has been emitted
 The chip's scheduler starts with six credits after a reset and spends one each time it opens a store with a header.
 It closes a store when no further job is ready or when the next job does not fit, and it can close stores early to
 spread small jobs over the four slots. At most 64 jobs are held at once, counted from the header until the job is
-dropped, its last level beat is sent, or it is emitted after an abort.
+dropped, its last level beat is sent, or it is emitted after an abort. How soon an idle slot starts a store after
+its close is free. A store that becomes empty in the cycle of a header can be the one that the header opens.
 
 A slot claims the oldest loaded store when it starts the last subblock of the last job of its running store, so
 that the first job of the next store can be fetched ahead without keeping the store from an idle slot. A slot with no loaded store to take waits, and each step that it loses while a
@@ -261,7 +264,8 @@ Costs leave on the ``md_*`` port one job at a time, and the order in which they 
 mode decision answers each job once, in that order, with ``md_emit`` or ``md_drop`` and the job id on ``md_sel``.
 A drop frees the job at once. An emit queues the job's levels, which leave in decision order as two level beats a
 subblock once the job's store is finished. An aborted job keeps its place in the decision order, and an emit or a
-drop frees it without level beats.
+drop frees it without level beats. With idle slots on the level bus, an emitted job sends the two beats of one
+subblock every six cycles.
 
 Errors
 ------
