@@ -368,12 +368,12 @@ report, a review or a failing test.
      - r29_r30_grt_whole_spef.rst
    * - r30, trial
      - e81387f and the tree stage's hold margin at 15 ps (merged as 9cb003a), on r28's stages up to placement repair
-     - tree stage (10,173 hold buffers), then global routing's repair until the session's work ended (1,771 hold endpoints, 210 setup endpoints repaired to +30.0 ps)
-     - not counted
-     - +30.0 (global routing, after setup repair)
+     - global routing (tree stage 10,173 hold buffers; global routing 210 setup endpoints to +30.0 ps, 1,771 hold endpoints, 1,845 buffers; 1 h 30 min)
+     - 141,905 instances at global routing
+     - +30.8 (global routing, after repair)
      - 0
-     - in repair
-     - not read
+     - +14.5 ps (global routing, after repair)
+     - 0
      - not routed
-     - not read
+     - 31,997.3 (instances, 58.9%)
      - r29_r30_grt_whole_spef.rst

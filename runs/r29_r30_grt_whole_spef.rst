@@ -9,7 +9,7 @@ How the runs were made
   work ended during detailed routing, so the run has no routed database.
 - r30, a trial: ``make grt NUM_CORES=8`` on branch ``cts-hold-15`` (commit e81387f plus one Makefile change), in
   a copy of r28's build folder, from 23:30 UTC, beside r29. The tree stage repairs hold to 15 ps, the margin of
-  global routing, in place of the 10 ps of ``flow/config.mk``. It was stopped when the session's work ended.
+  global routing, in place of the 10 ps of ``flow/config.mk``. It ran through global routing.
 
 r29: global routing
 -------------------
@@ -65,8 +65,11 @@ On the placement estimate the tree stage's repair found 5,571 endpoints under 15
 and 1,771 hold endpoints under 15 ps, against r29's 4,355. At its 10 ps margin the tree stage of r28 (which r29
 kept) had found 3,476 endpoints and added 6,187 hold buffers, and r29's global routing 4,445 more (10,632 in all).
 So the higher margin moves the hold work to the fast repair on the placement estimate and cuts global routing's
-slow repair by 59% of its endpoints, for 3,986 more buffers in the tree stage; r30's total is not known, since its
-global routing did not finish. The hold repairs' buffer counts are the tool's closing lines (RSZ-0032); the
+slow repair by 59% of its endpoints. r30's global routing added 1,845 hold buffers, so the two stages added 12,018
+against r29's 10,632 (13% more). Its timing repair took 2,133 s against r29's 4,565 s; for part of that time it
+shared the machine with r29's hold repair and detailed routing, so the times are not strictly comparable. The
+stage took 1 h 30 min (r29: 2 h 5 min) and ended at +30.8 ps setup and +14.5 ps hold, TNS 0, with 141,905
+instances at 58.9% utilization (r29: 140,533 and 58.7%), from the flow's report (``5_1_grt.json``). The hold repairs' buffer counts are the tool's closing lines (RSZ-0032); the
 progress lines' buffer column restarts from zero whenever the resizer backs a buffer out.
 
 What went unchecked
@@ -74,6 +77,5 @@ What went unchecked
 
 - Neither run routed: ``check-trunk`` on a routed block, the eco stage's swaps in place, the final stage and
   sign-off did not run on this flow.
-- r30's global routing did not finish, so its total of hold buffers and its time are not known.
 - Whether the 15 ps hold margin is needed at all was not re-examined: r24's block lost about 2.3 ps of hold from
   global routing to extraction once the port budgets' 9.4 ps is set aside, which a margin near 10 ps would hold.

@@ -122,7 +122,8 @@ Open:
   With it, r29 (`runs/r29_r30_grt_whole_spef.rst`) ended global routing at +30.7 ps setup and +14.0 ps hold with
   no overflow, after repairing 226 setup and 4,355 hold endpoints (4,445 hold buffers). That repair took 76
   minutes, since each hold buffer's nets are routed again; from commit 9cb003a on the tree stage repairs hold to the
-  same 15 ps on the placement estimate, which left 1,771 hold endpoints to global routing in trial r30. Detailed
+  same 15 ps on the placement estimate, which left 1,771 hold endpoints to global routing in trial r30 (global
+  routing 1 h 30 min, +30.8 ps setup and +14.5 ps hold, 1,386 more hold buffers over the two stages). Detailed
   routing, `check-trunk` on a routed block, the eco stage's swaps in place, the final stage and sign-off have not
   run on this flow, and the margins of the new block against r24's are not yet known.
 - The worst hold at sign-off is +2.6 ps at FF, on a scan-input path of the decision stage's neighbor state;
