@@ -41,9 +41,12 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
-# Derate the SRAMs by 10% because they have a typical view only
+# Derate the SRAMs by 10% because they have a typical view only: their delays 10% faster for hold and
+# slower for setup, and their setup and hold checks (late and early check factors) 10% longer
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fakeregfile_128x64}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fakeregfile_128x64}]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells {*/fakeram7_64x256 */fakeregfile_128x64}]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells {*/fakeram7_64x256 */fakeregfile_128x64}]
 
 # Port budgets, from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl

@@ -97,8 +97,9 @@ module rdoq #(
   logic         emit_read_valid;
   logic [2:0]   emit_read_store;
   logic [5:0]   emit_read_word;
+  logic         free_valid;
+  logic [5:0]   free_record;
   logic         retire_a_valid;
-  logic [5:0]   retire_a_record;
   logic [2:0]   retire_a_store;
   logic         retire_b_valid;
   logic [5:0]   retire_b_record;
@@ -228,8 +229,8 @@ module rdoq #(
     .record_next         (record_next),
     .store_first         (store_first),
     .store_last          (store_last),
-    .retire_a_valid      (retire_a_valid),
-    .retire_a_record     (retire_a_record),
+    .free_valid          (free_valid),
+    .free_record         (free_record),
     .retire_b_valid      (retire_b_valid),
     .retire_b_record     (retire_b_record),
     .abort_valid         (abort_valid),
@@ -385,8 +386,9 @@ module rdoq #(
     .read_valid      (emit_read_valid),
     .read_store      (emit_read_store),
     .read_word       (emit_read_word),
+    .free_valid      (free_valid),
+    .free_record     (free_record),
     .retire_a_valid  (retire_a_valid),
-    .retire_a_record (retire_a_record),
     .retire_a_store  (retire_a_store),
     .retire_b_valid  (retire_b_valid),
     .retire_b_record (retire_b_record),

@@ -136,8 +136,8 @@ module rdoq_csr #(
     .data_out (cross_request_sync)
   );
 
-  // serve the request once per handshake
-  assign access       = cross_request_sync & ~cross_ack;
+  // Serve the request once per handshake, and only out of reset.
+  assign access       = cross_request_sync & ~cross_ack & ~reset;
   assign access_write = access & cross_write;
 
   always_comb begin
@@ -155,11 +155,13 @@ module rdoq_csr #(
     endcase
   end
 
+  // An acknowledge and its data stay until the request falls, through the
+  // compute reset too, since reg_clk may already have the acknowledge in its
+  // synchronizer: a read answered before rst_n fell completes with the value
+  // it read. No request is served in reset, and the acknowledge falls only
+  // once the request is low.
   always_ff @(posedge clk) begin
-    if (reset) begin
-      cross_ack   <= 1'b0;
-      cross_rdata <= 32'd0;
-    end else if (access) begin
+    if (access) begin
       cross_ack   <= 1'b1;
       cross_rdata <= read_value;
     end else if (!cross_request_sync) begin

@@ -28,8 +28,9 @@ module rdoq_emit (
   output logic         read_valid,
   output logic [2:0]   read_store,
   output logic [5:0]   read_word,
+  output logic         free_valid,
+  output logic [5:0]   free_record,
   output logic         retire_a_valid,
-  output logic [5:0]   retire_a_record,
   output logic [2:0]   retire_a_store,
   output logic         retire_b_valid,
   output logic [5:0]   retire_b_record,
@@ -186,8 +187,8 @@ module rdoq_emit (
   assign head_record = decision_fifo[decision_read[5:0]][5:0];
   assign decision_ok = accept & (decision_emit_q ^ decision_drop_q) & head_valid & (decision_sel_q == head_id);
 
-  // Push a result one cycle after md_valid, so that a decision is taken only
-  // from the cycle after the result.
+  // Push a result at the edge that ends its md_valid cycle, the edge that
+  // also captures a decision given in that cycle, so the two meet at the head.
   always_ff @(posedge clk) begin
     if (reset) begin
       decision_read  <= 7'd0;
@@ -211,14 +212,19 @@ module rdoq_emit (
     outcome_record <= head_record;
   end
 
-  // free dropped and aborted jobs
+  // Free the record of a dropped job, or of an aborted job answered with
+  // md_emit, in the cycle after the decision, so that a header captured at
+  // the next edge can take it.
+  assign free_valid  = outcome_valid & outcome_free;
+  assign free_record = outcome_record;
+
+  // retire dropped and aborted jobs from their store
   always_ff @(posedge clk) begin
     if (reset) begin
       retire_a_valid <= 1'b0;
     end else begin
       retire_a_valid <= outcome_valid & outcome_free;
     end
-    retire_a_record <= outcome_record;
     retire_a_store  <= record_store[outcome_record];
   end
 

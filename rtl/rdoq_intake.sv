@@ -36,8 +36,8 @@ module rdoq_intake (
   output logic [5:0]   record_next  [64],
   output logic [5:0]   store_first  [6],
   output logic [5:0]   store_last   [6],
-  input  logic         retire_a_valid,
-  input  logic [5:0]   retire_a_record,
+  input  logic         free_valid,
+  input  logic [5:0]   free_record,
   input  logic         retire_b_valid,
   input  logic [5:0]   retire_b_record,
 
@@ -75,6 +75,9 @@ module rdoq_intake (
   logic [63:0] held_mask;
   logic [5:0]  free_pick;
   logic        free_any;
+  logic        pick_any;
+  logic [5:0]  pick;
+  logic [63:0] freed_now;
 
   logic [3:0]  beat_instance;
   logic [7:0]  beat_job;
@@ -162,8 +165,8 @@ module rdoq_intake (
   assign header_table     = tap_header[8:4];
   assign header_table_bad = header_table > 5'd23;
   assign header_fits      = loading_valid ? room[header_size_log2] : empty_available;
-  assign header_ok        = is_header & ~header_table_bad & free_any & header_fits;
-  assign header_overrun   = is_header & ~header_table_bad & ~(free_any & header_fits);
+  assign header_ok        = is_header & ~header_table_bad & pick_any & header_fits;
+  assign header_overrun   = is_header & ~header_table_bad & ~(pick_any & header_fits);
   assign header_store     = loading_valid ? loading_store : empty_store;
   assign header_base      = loading_valid ? next_word[5:0] : 6'd0;
 
@@ -217,7 +220,7 @@ module rdoq_intake (
         loading_store <= header_store;
         next_word     <= {1'b0, header_base} + header_words;
         open_job      <= 1'b1;
-        open_record   <= free_pick;
+        open_record   <= pick;
         open_id       <= beat_job;
         open_index    <= 6'd0;
         open_last     <= 6'(header_words - 7'd1);
@@ -286,7 +289,7 @@ module rdoq_intake (
     end else begin
       record_counted <= header_ok;
       for (int i = 0; i < 64; i++) begin
-        record_write[i] <= header_ok && (free_pick == 6'(i));
+        record_write[i] <= header_ok && (pick == 6'(i));
       end
     end
     record_write_id    <= beat_job;
@@ -312,29 +315,35 @@ module rdoq_intake (
     end
   end
 
-  // hold and free records
+  // A header takes the registered pick, or when no other record was free, the
+  // record that a drop or an aborted job's emit frees in this cycle.
+  assign pick_any = free_any | free_valid;
+  assign pick     = free_any ? free_pick : free_record;
+
+  // hold and free records; a record freed in this cycle may be taken at once
   always_comb begin
-    held_next = held_mask;
-    if (header_ok) begin
-      held_next[free_pick] = 1'b1;
-    end
-    if (retire_a_valid) begin
-      held_next[retire_a_record] = 1'b0;
+    freed_now = 64'd0;
+    if (free_valid) begin
+      freed_now[free_record] = 1'b1;
     end
     if (retire_b_valid) begin
-      held_next[retire_b_record] = 1'b0;
+      freed_now[retire_b_record] = 1'b1;
+    end
+    held_next = held_mask & ~freed_now;
+    if (header_ok) begin
+      held_next[pick] = 1'b1;
     end
   end
 
-  // Exclude the current pick whenever a header is seen, so a header in the
-  // next cycle never gets the same record before the held mask shows it. Both
-  // picks are found before the header is decoded.
+  // Find the next pick among the records free after this cycle: those not
+  // held and those freed now, less the one a header takes. Both picks are
+  // found before the header is decoded.
   always_comb begin
-    free_candidates = ~held_mask;
-    free_others     = ~held_mask;
-    free_others[free_pick] = 1'b0;
-    free_first      = is_header ? lowest_set(free_others) : lowest_set(free_candidates);
-    free_found      = is_header ? |free_others : |free_candidates;
+    free_candidates = ~held_mask | freed_now;
+    free_others     = free_candidates;
+    free_others[pick] = 1'b0;
+    free_first      = header_ok ? lowest_set(free_others) : lowest_set(free_candidates);
+    free_found      = header_ok ? |free_others : |free_candidates;
   end
 
   always_ff @(posedge clk) begin
@@ -347,7 +356,7 @@ module rdoq_intake (
       held_mask <= held_next;
       free_pick <= free_first;
       free_any  <= free_found;
-      jobs_held <= jobs_held + {6'd0, record_counted} - {6'd0, retire_a_valid} - {6'd0, retire_b_valid};
+      jobs_held <= jobs_held + {6'd0, record_counted} - {6'd0, free_valid} - {6'd0, retire_b_valid};
     end
   end
 

@@ -673,7 +673,8 @@ module rdoq_sched #(
     end
   end
 
-  // choose a slot for the next table fetch
+  // Choose a slot for the next table fetch in turn, starting from the slot
+  // after the one served last.
   always_comb begin
     fetch_start = 1'b0;
     fetch_slot  = 2'd0;
@@ -681,10 +682,10 @@ module rdoq_sched #(
       fetch_table[n] = (busy[n] && !job_started[n]) ? job_table[n] : next_table[n];
       fetch_want[n]  = ((busy[n] && !job_started[n]) || next_valid[n]) && !table_ready[n] && !fetching[n];
     end
-    for (int n = 3; n >= 0; n--) begin
-      if (fetch_want[n] && !engine_busy) begin
+    for (int k = 3; k >= 0; k--) begin
+      if (fetch_want[engine_slot + 2'(k + 1)] && !engine_busy) begin
         fetch_start = 1'b1;
-        fetch_slot  = 2'(n);
+        fetch_slot  = engine_slot + 2'(k + 1);
       end
     end
   end
