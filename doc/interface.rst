@@ -149,8 +149,10 @@ The register port uses a four-phase handshake on ``reg_clk``. You raise ``csr_re
 ``csr_ack`` is high. You then lower ``csr_req``, and ``csr_ack`` falls at the first ``reg_clk`` edge at which ``csr_req`` is 0. A new request may start once
 ``csr_ack`` is low. Registers of the ``reg_clk`` domain and unused addresses answer within three ``reg_clk`` cycles. Compute registers
 answer after the request has crossed into the ``clk`` domain and back, within twelve ``reg_clk`` cycles while
-``rst_n`` is high. While the compute domain is in reset, a request to a compute register waits and is answered after
-the reset ends. Writes to read-only registers and accesses to unused addresses are acknowledged and do nothing, and
+``rst_n`` is high. From the third rising edge of ``clk`` at which ``rst_n`` is low until the compute domain leaves
+reset, a request to a compute register waits, and it is answered after the reset ends. A request that the compute
+domain served before that edge completes with its answer, also while ``rst_n`` is low, so a read then returns the
+value that the register held before the reset. Writes to read-only registers and accesses to unused addresses are acknowledged and do nothing, and
 unused addresses read 0. Bits above a register's fields read 0.
 
 =======  ===================  ======  ======  ===================================================================
@@ -189,6 +191,8 @@ A close beat while the last job of the loading store is         that job is abor
 incomplete
 A header that does not fit in the words left in the store       dropped and counted as an overrun
 Register request during ``reg_rst_n``                           ignored; the port is idle after the reset
+``md_drop``, or ``md_emit`` for an aborted job, with 64 jobs    the header is refused as an overrun; a header captured
+held, and a header captured at the same edge                    at the next edge or later takes the freed record
 ==============================================================  =====================================================
 
 Resets

@@ -285,11 +285,12 @@ stops the job tap and level insertion. The relay registers of both chain buses h
 beats are taken again from the eighth rising edge of ``clk`` at which ``rst_n`` is high, counting the first such
 edge as 1: a beat that the job input register captures at that edge or later is taken, and earlier beats are
 ignored without error. The chip, which asserted the reset, aborts the instance's open jobs at the mode decision,
-reloads six credits and sends the instance's next rate tables addressed to it.
+reloads six credits and sends the instance's next rate tables addressed to it. Requests to compute registers are
+served only while the compute domain is out of reset. A request that was served before the domain entered reset is
+still acknowledged with its answer, also while ``rst_n`` is low.
 
 A reset of ``reg_rst_n`` alone idles the register port and clears the register-clock registers. The compute
-registers keep their values. Requests to compute registers are acknowledged only once the compute domain is out of
-reset.
+registers keep their values.
 
 After a scan test the state is undefined, and the chip resets both domains.
 

@@ -21,7 +21,8 @@ Run           What it exercises
               than their tables are fetched
 ``errors``    aborts, bad and dropped beats, selection errors, overruns (no empty store, 64 jobs held, a
               store filled to exactly 64 words), and aborts that are ready while slot results go out
-``reset``     ``rst_n`` alone in mid-traffic, beats at the seventh and eighth edge, and short pulses
+``reset``     ``rst_n`` alone in mid-traffic, beats at the seventh and eighth edge, short pulses, and compute
+              register reads in flight when ``rst_n`` falls
 ``regreset``  ``reg_rst_n`` alone in mid-traffic, with a request in the first cycle after it ends
 ``regs``      the register map, back-to-back compute reads, error clears, counter clears and saturation
 ``workload``  back-to-back 32x32 jobs, which give the ``block_cycles`` figure
@@ -33,6 +34,12 @@ Run           What it exercises
 The ``errors`` run fills one store with a 32x16 pair and another with seven smaller jobs to 63 words. Headers
 that need more words than are left, including a 32x32 header into a full store, must be refused as overruns,
 and a 4x4 header into the last word must be taken.
+
+The ``reset`` run ends with 56 compute reads, of ``STATUS`` and of a nonzero ``BAD_COUNT`` in turn. ``rst_n``
+falls at each ``clk`` cycle from just before the ``reg_clk`` edge that takes the request to 26 cycles after it,
+past the answer, and stays low for 4 to 40 cycles. A read answered before ``rst_n`` rises must return the value
+from before the reset, and a later one may return either value. The run prints how many reads were answered
+before ``rst_n`` fell, while it was low and after it rose, and fails unless both of the last two occur.
 
 The ``zeroing`` run checks the coded flags that the neighbor state keeps for each row and column segment of the
 subblock grid. A zeroed subblock must count as not coded for the coded-subblock context of its right and lower

@@ -1019,6 +1019,115 @@ module rdoq_tb;
              csr_ack_time - rst_rise_time);
   endtask
 
+  // one compute read with rst_n falling while it is in flight
+  // Raise the request at a falling reg_clk edge and hand the pulse to the sequencer at a falling clk edge, so that
+  // rst_n falls offset + 2 falling clk edges after the request, from just before the reg_clk edge that takes it.
+  task automatic read_across_reset(input logic [7:0] address, input int offset, input int low_cycles,
+                                   output int outcome);
+    logic [31:0] held;
+    logic [31:0] value;
+    realtime request_time;
+    realtime fall_time;
+    realtime ack_time;
+    real fall_cycles;
+    int count;
+    string allowed;
+    string when;
+
+    // load BAD_COUNT with a value that the reset clears
+    held = 32'h0000003F;
+    if (address == ADDR_BAD) begin
+      count = 1 + offset % 3;
+      repeat (count) begin
+        send_directed(own_beat(3'd0, unused_id, 6'd0, random_bits256()));
+        bad_injected++;
+      end
+      wait_cycles(20);
+      held = 32'(count);
+      csr_expect(ADDR_BAD, held, "BAD_COUNT before rst_n");
+    end
+
+    fork
+      csr_access(1'b0, address, 32'd0, value, COMPUTE_LIMIT + 12);
+      begin
+        @(negedge reg_clk);
+        @(posedge reg_clk);
+        request_time = $realtime;
+      end
+      begin
+        @(negedge reg_clk);
+        repeat (offset + 1) @(negedge clk);
+        pulse_request = low_cycles;
+        @(negedge rst_n);
+        fall_time = $realtime;
+      end
+      begin
+        @(posedge csr_ack);
+        ack_time = $realtime;
+      end
+    join
+    wait_reset_done();
+    fall_cycles = (fall_time - request_time) / period_ns;
+
+    // classify the answer against the reset
+    if (ack_time < fall_time) begin
+      outcome = 0;
+      when = "before rst_n fell";
+    end else if (ack_time < rst_rise_time) begin
+      outcome = 1;
+      when = "while rst_n was low";
+    end else begin
+      outcome = 2;
+      when = $sformatf("%0.1f ns after rst_n rose", ack_time - rst_rise_time);
+      if (ack_time - rst_rise_time > (COMPUTE_LIMIT + 3) * 4.0)
+        fail($sformatf("read of 0x%02h answered %0.1f ns after rst_n rose", address, ack_time - rst_rise_time));
+    end
+
+    // The compute domain answers no request in reset and leaves it only after rst_n rises, so a read answered
+    // earlier carries the value from before the reset. A later one may carry either value.
+    allowed = $sformatf("%h", held);
+    if (outcome == 2 && address == ADDR_BAD) allowed = {allowed, " or 00000000"};
+    if (value !== held && !(outcome == 2 && address == ADDR_BAD && value === 32'd0))
+      fail($sformatf("read of 0x%02h with rst_n falling %0.1f clk cycles after the request edge, low %0d cycles, answered %s: expected %s, got %h",
+                     address, fall_cycles, low_cycles, when, allowed, value));
+    $display("[%0t] %s: read of 0x%02h, rst_n falling %0.1f clk cycles after the request edge, low %0d cycles: %h, answered %s",
+             $realtime, test_name, address, fall_cycles, low_cycles, value, when);
+  endtask
+
+  // compute reads in flight when rst_n falls
+  task automatic reset_read_step();
+    logic [7:0] addresses [2];
+    int answered [3];
+    int outcome;
+    int iteration;
+
+    addresses = '{ADDR_STATUS, ADDR_BAD};
+    answered = '{0, 0, 0};
+    iteration = 0;
+
+    // Sweep the fall over 28 clk cycles from the request edge, well past the answer (about 15 cycles) and the end
+    // of the handshake (about 24).
+    // Step the low time through 4 to 40 cycles, 13 apart modulo 37, so every length is played.
+    for (int offset = 0; offset < 28; offset++) begin
+      foreach (addresses[i]) begin
+        read_across_reset(addresses[i], offset, 4 + (iteration * 13) % 37, outcome);
+        answered[outcome]++;
+        iteration++;
+      end
+    end
+    $display("[%0t] %s: %0d reads across rst_n: %0d answered before it fell, %0d while it was low, %0d after it rose",
+             $realtime, test_name, iteration, answered[0], answered[1], answered[2]);
+    if (answered[1] == 0 || answered[2] == 0)
+      fail($sformatf("%0d reads answered while rst_n was low and %0d after it rose; both must be present", answered[1],
+                     answered[2]));
+
+    // check the reset cleared the counters
+    expect_idle_status("after the reads across rst_n");
+    csr_expect(ADDR_BAD, 32'd0, "BAD_COUNT after rst_n");
+    csr_expect(ADDR_ERRORS, 32'd0, "ERRORS after rst_n");
+    csr_expect(ADDR_JOBS, 32'd0, "JOB_COUNT after rst_n");
+  endtask
+
   // reg_rst_n alone in mid-traffic
   task automatic regreset_step();
     logic [31:0] value;
@@ -1281,6 +1390,7 @@ module rdoq_tb;
     if (is_throughput || test_name == "workload" || test_name == "small") report_throughput();
     if (test_name == "chain") chain_reset_step();
     if (test_name == "reset") reset_step();
+    if (test_name == "reset") reset_read_step();
     $display("[%0t] %s: %0d cycles, %0d own beats, %0d results, %0d level beats, %0d selection errors injected", $realtime,
              test_name, cycle - start_cycle, own_beats_sent, received_total, levels_seen, sel_injected);
     $display("BENCH PASS");
