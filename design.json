@@ -69,7 +69,8 @@
       "+test=regs",
       "+test=workload",
       "+test=small",
-      "+test=zeroing"
+      "+test=zeroing",
+      "+test=drops"
     ]
   },
   "spec": "doc/spec.rst",

@@ -29,6 +29,8 @@ Run           What it exercises
 ``small``     back-to-back 8x8 and 4x4 jobs, which give the small-block coefficient rate
 ``zeroing``   16x16 to 32x32 blocks with whole subblocks zeroed in every row and column of subblocks, and one
               32x32 job in each of the four slots
+``drops``     64 jobs held and a header captured 0 to 4 edges after the decision that frees a record, for
+              drops, emits of aborted jobs and drops behind emitted jobs that are still held
 ============  ==========================================================================================
 
 The ``errors`` run fills one store with a 32x16 pair and another with seven smaller jobs to 63 words. Headers
@@ -49,6 +51,15 @@ corner level is chosen and then zeroed, and the three coded-subblock contexts ha
 generator draws each job again until every row and column of subblocks holds a zeroed subblock, and a subblock
 zeroed with its corner level that has a kept neighbor after it, with no lane short of context-coded bins. A
 wrong flag of any segment then changes the rate or the levels of a kept neighbor.
+
+The ``drops`` run fills the instance with 64 jobs of 4x4 three times and holds every answer back. The testbench
+then answers the oldest results up to one that frees a record, and sends a header that the job input register
+captures 0 to 4 edges after the edge that captures that decision. The record is free from the next edge, so the
+header must be taken at 1 to 4 edges. At 0 edges it still finds 64 jobs held and must be refused as an overrun,
+and its residual beat counts as dropped. After each such header the testbench reads ``OVERRUN_COUNT``, ``ERRORS``,
+``DROP_COUNT`` and the jobs held in ``STATUS``. The freeing decision is a drop in the first fill, an emit of an
+aborted job in the second, and a drop behind emitted jobs whose levels wait for their store in the third. The run
+fails unless each of the three was played at each of the five distances.
 
 Coverage
 --------

@@ -18,6 +18,7 @@ ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
 EMIT, DROP = 0, 1
 META_THROUGHPUT, META_FOREIGN_LEVELS, META_FOREIGN_JOBS, META_RESET = 1, 2, 4, 8
+FLAG_FREE, FLAG_HOLD, FLAG_RELEASE, FLAG_REFUSED = 16, 32, 64, 128
 
 
 # Tables and residuals
@@ -616,7 +617,66 @@ def zeroing_ok(columns, rows, places, words, seen, lanes):
     return True
 
 
-RUNS = [sizes, corners, chain, decide, errors, reset, regreset, regs, workload, small, zeroing]
+def drops(lanes):
+    run = Run("drops", 12, 1212, lanes)
+    rng = run.rng
+
+    # The bench sends a header flagged FLAG_FREE once it has answered the oldest results up to one that frees
+    # a record, with the gap as the number of edges from that decision to the header. The record is free from
+    # the next edge, so only a header captured with the decision (gap 0) still finds 64 jobs held.
+    def free_header(edges, slot, table):
+        if edges:
+            run.model.free()
+        count = len(run.model.results)
+        job_id = run.next_id()
+        outcome = run.beat(HEADER, job_id, 0, header_data(4, 4, slot), edges, FLAG_FREE)
+        expect = "header" if edges else "overrun, jobs held"
+        if outcome != expect:
+            raise model.ModelError("drops: header %d edges after a drop gave %r, not %r" % (edges, outcome, expect))
+        if edges:
+            run.answers[count] = (rng.choice((EMIT, DROP)), 0)
+        else:
+            run.model.free()
+            gap, flags, beat_tag, data = run.beats[-1]
+            run.beats[-1] = (gap, flags | FLAG_REFUSED, beat_tag, data)
+        run.beat(RESIDUAL, job_id, 0, residual_words(rng, table, 1, 0.6, 2)[0])
+
+    # Hold 64 jobs of 4x4 with every answer held back, then free one record for each header of 1 to 4 and 0
+    # edges after its decision. The header at 0 edges is refused, so one more job brings the count back to 64.
+    def phase(per_store, decide, cut=0):
+        tables = [random_table(rng) for _ in range(4)]
+        for slot, table in enumerate(tables):
+            run.table(slot, table, flags=FLAG_DRAIN if slot == 0 and run.model.results else 0)
+        run.per_store = per_store
+        for number in range(64):
+            slot = number % len(tables)
+            words = residual_words(rng, tables[slot], 1, 0.6, 2)
+            run.job(4, 4, slot, words, decision=decide(number), flags=FLAG_HOLD if number == 0 else 0,
+                    sent=() if number < cut else None)
+        if run.model.held != model.JOBS_HELD_MAX:
+            raise model.ModelError("drops: %d jobs held, not 64" % run.model.held)
+        for edges in (1, 2, 3, 4, 0):
+            slot = rng.randrange(len(tables))
+            free_header(edges, slot, tables[slot])
+            if not edges:
+                run.job(4, 4, slot, residual_words(rng, tables[slot], 1, 0.6, 2), decision=EMIT, gap=8)
+        run.beat(CLOSE, flags=FLAG_RELEASE)
+
+    # drops of jobs in four closed stores
+    phase(15, lambda number: DROP)
+
+    # emits of aborted jobs, which lead the decision order because their results leave at once
+    phase(15, lambda number: EMIT if number < 5 else rng.choice((EMIT, DROP, DROP)), cut=5)
+
+    # Drops behind emitted jobs whose levels wait for their store to finish. The first store alternates emit
+    # and drop, and its results come in header order from one slot. Every other result is emitted, so each
+    # drop has an emitted job ahead of it. The stores hold 30 jobs each, so that neither finishes before the
+    # last header even at four lanes.
+    phase(30, lambda number: (EMIT, DROP)[number % 2] if number < 30 else EMIT)
+    return run
+
+
+RUNS = [sizes, corners, chain, decide, errors, reset, regreset, regs, workload, small, zeroing, drops]
 CODED_FLAGS = slice(model.CSBF, model.CSBF + 3)
 COVERAGE = {"zeroing": ["zeroed coded", "zeroed empty", "kept"]}
 CORNERS = ["tie", "remap equal", "remap below", "budget 4-7", "budget 8+", "zeroed coded", "zeroed empty",

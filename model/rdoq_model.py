@@ -311,6 +311,7 @@ class Instance:
         self.loading = None
         self.written = [False] * 120
         self.counts = Counter()
+        self.freed = 0
 
     @property
     def credits(self):
@@ -318,7 +319,7 @@ class Instance:
 
     @property
     def held(self):
-        return sum(len(store.jobs) for store in self.stores)
+        return sum(len(store.jobs) for store in self.stores) - self.freed
 
     def open_job(self):
         if self.loading and self.loading.jobs:
@@ -346,12 +347,22 @@ class Instance:
             raise ModelError("drain with an unclosed store would never end")
         self.stores = [store for store in self.stores if not store.closed]
         self.unsure = []
+        self.freed = 0
+
+    # A drop, or any answer to an aborted job, frees that job's record at once. The job stays in its closed
+    # store for the slot and id checks until the next drain.
+    def free(self):
+        if self.freed >= sum(len(store.jobs) for store in self.stores if store.closed):
+            raise ModelError("no job of a closed store is left to free")
+        self.freed += 1
 
     def wait_credit(self):
         if self.credits == 0:
             closed = [store for store in self.stores if store.closed]
             if not closed:
                 raise ModelError("credit wait with no closed store would never end")
+            if self.freed:
+                raise ModelError("credit wait would lose track of the freed records")
             self.stores.remove(closed[0])
             if not self.in_order:
                 self.unsure.append(closed[0])

@@ -188,6 +188,22 @@ module rdoq_tb;
   bit flood_selection = 0;
   longint flood_count = 0;
 
+  // dropped-record run
+  bit answers_held = 0;
+  bit free_release = 0;
+  longint free_cycle = -1;
+  int free_emits = 0;
+  int free_kind = 0;
+  logic [7:0] free_job = '0;
+  logic [7:0] free_header_job = '0;
+  int free_edges = 0;
+  bit free_check = 0;
+  int free_check_beat = 0;
+  bit free_refused = 0;
+  int refused_total = 0;
+  int levels_at_hold = 0;
+  int free_played [3][5] = '{default: '{default: 0}};
+
   // history of the chain inputs
   logic [280:0] job_in_d1 = '0;
   logic [280:0] job_in_d2 = '0;
@@ -361,9 +377,14 @@ module rdoq_tb;
       return;
     end
 
+    // hold answers back, except the oldest ones asked for by a freeing header
+    if (answers_held && !free_release) return;
+    if (free_release && decision_queue.size() != 0) decision_due[0] = cycle;
+
     if (decision_queue.size() != 0 && decision_due[0] <= cycle) begin
       int entry;
       entry = decision_queue.pop_front();
+      if (free_release) note_free_answer(entry);
       void'(decision_due.pop_front());
       sel = result_id(entry);
       md_sel <= sel;
@@ -462,6 +483,10 @@ module rdoq_tb;
     end
     flags = beat_flags(beat_index);
     send = 1'b0;
+    if ((free_check || flags[4]) && !free_gate(flags[4])) begin
+      drive_job_idle();
+      return;
+    end
     if (flags[1]) begin
       if (!beat_reset_started && reset_state == RS_NONE) begin
         start_reset(beat_gap(beat_index));
@@ -488,6 +513,7 @@ module rdoq_tb;
       return;
     end
     drive_job_beat(beats[beat_index][279:0]);
+    if (flags[7:4] != 4'd0) note_drops_beat(flags);
     beat_index++;
     beat_reset_started = 1'b0;
     if (beat_index == beat_count) begin
@@ -1317,13 +1343,129 @@ module rdoq_tb;
     $display("[%0t] %s: ERRORS clears, counter clears and SEL_COUNT saturation checked", $realtime, test_name);
   endtask
 
+  // dropped-record run
+  // A beat flagged 32 holds every answer back until a beat flagged 64. A header flagged 16 first has the oldest
+  // answers given, up to one that frees a record (a drop, or any answer to an aborted job), and is then driven
+  // as many cycles after that decision as its gap says, so the two are captured that many edges apart. Flag
+  // 128 marks a header that the model refuses. The beats after the header's residual wait for its check.
+  function automatic bit free_gate(input bit is_free);
+    if (free_check && beat_index > free_check_beat) return 1'b0;
+    if (!is_free) return 1'b1;
+    if (free_cycle < 0) begin
+      free_release = 1'b1;
+      return 1'b0;
+    end
+    if (cycle < free_cycle + longint'(beat_gap(beat_index))) return 1'b0;
+    gap_left = 0;
+    return 1'b1;
+  endfunction
+
+  function automatic string free_text();
+    string text;
+    string unit;
+    if (free_edges == 1) unit = "edge";
+    else unit = "edges";
+    case (free_kind)
+      0: text = $sformatf("drop of job %0d", free_job);
+      1: text = $sformatf("emit of aborted job %0d", free_job);
+      default: text = $sformatf("drop of job %0d (older emitted jobs still held: %0d)", free_job, free_emits);
+    endcase
+    return $sformatf("header of job %0d captured %0d %s after the %s", free_header_job, free_edges, unit, text);
+  endfunction
+
+  // classify an answer given for a freeing header
+  task automatic note_free_answer(input int entry);
+    bit emit;
+    emit = (results[entry][150:149] == 2'd0);
+    if (emit && !results[entry][151]) begin
+      free_emits++;
+      return;
+    end
+    free_release = 1'b0;
+    free_cycle = cycle;
+    free_job = result_id(entry);
+    if (emit) free_kind = 1;
+    else free_kind = (free_emits != 0) ? 2 : 0;
+  endtask
+
+  task automatic note_drops_beat(input logic [7:0] flags);
+    if (flags[5]) begin
+      answers_held = 1'b1;
+      free_emits = 0;
+      levels_at_hold = levels_seen;
+      $display("[%0t] %s: answers held from cycle %0d", $realtime, test_name, cycle);
+    end
+    if (flags[6]) begin
+      answers_held = 1'b0;
+      $display("[%0t] %s: answers released at cycle %0d", $realtime, test_name, cycle);
+    end
+    if (!flags[4]) return;
+
+    free_edges = beat_gap(beat_index);
+    free_header_job = beats[beat_index][267:260];
+    if (cycle != free_cycle + longint'(free_edges))
+      fail($sformatf("%s: driven at cycle %0d, decision at cycle %0d", free_text(), cycle, free_cycle));
+    // An emitted job is held only until its last level beat, so none may leave while the count is checked.
+    if (levels_seen != levels_at_hold)
+      fail($sformatf("%s: %0d level beats left while answers were held", free_text(), levels_seen - levels_at_hold));
+    free_refused = flags[7];
+    if (free_refused) refused_total++;
+    if (free_edges < 5) free_played[free_kind][free_edges]++;
+    free_check = 1'b1;
+    free_check_beat = beat_index + 1;
+    free_cycle = -1;
+    $display("[%0t] %s: %s at cycle %0d", $realtime, test_name, free_text(), cycle);
+  endtask
+
+  // check each freeing header with its residual beat
+  task automatic drops_watch();
+    logic [31:0] value;
+    string outcome;
+    while (player_state == PL_RUN || free_check) begin
+      @(posedge clk);
+      if (!free_check || beat_index <= free_check_beat) continue;
+      wait_cycles(8);
+      outcome = free_refused ? "refused" : "taken";
+      csr_read(ADDR_OVERRUN, value);
+      if (value !== 32'(refused_total))
+        fail($sformatf("%s, to be %s: OVERRUN_COUNT expected %0d, got %0d", free_text(), outcome, refused_total, value));
+      csr_read(ADDR_ERRORS, value);
+      if (value[4] !== (refused_total != 0))
+        fail($sformatf("%s, to be %s: ERRORS bit 4 expected %0d, got %0d", free_text(), outcome, refused_total != 0,
+                       value[4]));
+      csr_read(ADDR_DROP, value);
+      if (value !== 32'(refused_total))
+        fail($sformatf("%s, to be %s: DROP_COUNT expected %0d, got %0d", free_text(), outcome, refused_total, value));
+      csr_read(ADDR_STATUS, value);
+      if (value[22:16] !== (free_refused ? 7'd63 : 7'd64))
+        fail($sformatf("%s, to be %s: STATUS expected %0d jobs held, got %s", free_text(), outcome,
+                       free_refused ? 63 : 64, status_text(value)));
+      $display("[%0t] %s: %s: %s, %s", $realtime, test_name, free_text(), outcome, status_text(value));
+      free_check = 1'b0;
+    end
+  endtask
+
+  // every kind of freeing decision at 0 to 4 edges
+  task automatic drops_played();
+    string kinds [3];
+    kinds = '{"drop", "emit of an aborted job", "drop behind a held emit"};
+    foreach (kinds[kind]) begin
+      $display("[%0t] %s: %s at 0 to 4 edges: %0d %0d %0d %0d %0d", $realtime, test_name, kinds[kind],
+               free_played[kind][0], free_played[kind][1], free_played[kind][2], free_played[kind][3],
+               free_played[kind][4]);
+      for (int edges = 0; edges < 5; edges++)
+        if (free_played[kind][edges] == 0) fail($sformatf("no %s was played at %0d edges", kinds[kind], edges));
+    end
+  endtask
+
   // main sequence
   initial begin
     longint start_cycle;
     if (!$value$plusargs("test=%s", test_name)) test_name = "";
     verbose = $test$plusargs("verbose");
     case (test_name)
-      "sizes", "corners", "chain", "decide", "errors", "reset", "regreset", "regs", "workload", "small", "zeroing": ;
+      "sizes", "corners", "chain", "decide", "errors", "reset", "regreset", "regs", "workload", "small", "zeroing",
+      "drops": ;
       default: begin
         $display("BENCH FAIL unknown or missing +test=%s", test_name);
         $error("unknown test");
@@ -1365,6 +1507,7 @@ module rdoq_tb;
     start_player();
     if (test_name == "regreset") regreset_step();
     if (test_name == "regs") regs_status_watch();
+    if (test_name == "drops") drops_watch();
     wait_traffic_done();
     $display("[%0t] %s: traffic done at cycle %0d: %0d results, %0d cancelled by rst_n, %0d level beats", $realtime,
              test_name, cycle, received_total, cancelled_total, levels_seen);
@@ -1380,6 +1523,7 @@ module rdoq_tb;
                        early_beats_played));
     end
     if (test_name == "workload") csr_expect(ADDR_DROP, 32'd0, "DROP_COUNT of the workload");
+    if (test_name == "drops") drops_played();
     if (test_name == "regs") begin
       regs_last_step();
     end else begin
