@@ -17,8 +17,9 @@ Run           What it exercises
 ``corners``   saturated rate, distortion and cost, an exhausted bin budget, short budgets in every lane,
               ties, zeroing decisions with an exact tie, and extreme quantizer fields
 ``chain``     foreign beats on both chain buses, reserved tag bits, broadcast tables and level insertion
-``decide``    mixed sizes with long decision delays, a missing subblock, and slots that claim stores faster
-              than their tables are fetched
+``decide``    mixed sizes with long decision delays, a missing subblock, slots that claim stores faster
+              than their tables are fetched, and three slots starting together while the fourth runs a long
+              store
 ``errors``    aborts, bad and dropped beats, selection errors, overruns (no empty store, 64 jobs held, a
               store filled to exactly 64 words), and aborts that are ready while slot results go out
 ``reset``     ``rst_n`` alone in mid-traffic, beats at the seventh and eighth edge, short pulses, and compute
@@ -32,6 +33,13 @@ Run           What it exercises
 ``drops``     64 jobs held and a header captured 0 to 4 edges after the decision that frees a record, for
               drops, emits of aborted jobs and drops behind emitted jobs that are still held
 ============  ==========================================================================================
+
+In every run the bench times each job against the previous job of its store. Its result must come exactly
+``4 * STEPS`` cycles a subblock after the previous result, ``STEPS`` being the steps a subblock of the
+specification's table, because the first word and the table of the next job are fetched while a job runs.
+Aborted jobs are not timed. The last part of ``decide`` loads that rule: in each episode one slot runs twelve
+4x4 jobs while the other three start 2-job stores together, so six table fetches queue up ahead of its next
+one. The episodes move the long store from slot to slot and step the bursts through its fetch phase.
 
 The ``errors`` run fills one store with a 32x16 pair and another with seven smaller jobs to 63 words. Headers
 that need more words than are left, including a 32x32 header into a full store, must be refused as overruns,

@@ -347,7 +347,42 @@ def decide(lanes):
         gap = (0, 1, 0, 1)[number % 4] if number % 4 else (287 if number else 0)
         run.job(4, 4, slot, residual_words(rng, table, 1, 0.8, 3), decision=rng.choice((EMIT, DROP)), gap=gap)
         run.close()
+    fetch_bursts(run)
     return run
+
+
+# Start three idle slots together while the fourth is inside a store of twelve 4x4 jobs. Each starting slot
+# fetches the tables of its first two jobs, so six fetches queue up, and the busy slot must still get the table
+# of its next job within one job. A slot that is served last loses a step here unless fetches take turns.
+# Each episode drains, writes six tables, sends the long store and then three bursts of three 2-job stores,
+# far enough apart that the short stores have ended. The long store has no emitted job, so the drain ends on
+# its last result, and with the present latencies the long store moves on by one slot in each episode. The
+# first burst comes 16 cycles later than four episodes before and the next two about five cycles later in
+# the fetch phase of the long store, so the bursts cover its phase.
+def fetch_bursts(run):
+    rng = run.rng
+    run.per_store = 12
+    run.close()
+    tables = {}
+
+    def store(size, gap, emit):
+        for number in range(size):
+            slot = rng.choice(sorted(tables))
+            words = residual_words(rng, tables[slot], 1, 0.6, 2)
+            decision = EMIT if emit and rng.randrange(8) == 0 else DROP
+            run.job(4, 4, slot, words, decision=decision, gap=0 if number else gap)
+        run.close()
+
+    for episode in range(12):
+        fresh = [run.next_slot() for _ in range(6)]
+        for number, slot in enumerate(fresh):
+            tables[slot] = random_table(rng)
+            run.table(slot, tables[slot], flags=0 if number else FLAG_DRAIN)
+        store(12, 2, False)
+        for burst in range(3):
+            gap = 64 + 16 * (episode // 4) if burst == 0 else 122
+            for number in range(3):
+                store(2, 0 if number else gap, True)
 
 
 def errors(lanes):

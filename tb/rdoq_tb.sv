@@ -941,6 +941,91 @@ module rdoq_tb;
     end
   endtask
 
+  // job-to-job timing within a store
+  int job_store [MAX_RESULTS];
+  int job_position [MAX_RESULTS];
+  int job_previous [MAX_RESULTS];
+  int job_subblocks [MAX_RESULTS];
+  bit job_timed [MAX_RESULTS];
+  longint job_result_cycle [MAX_RESULTS];
+  int mapped_count = 0;
+  int store_count = 0;
+  int store_pairs = 0;
+  longint store_clock = 0;
+
+  // Map each job of the case to its store and its place in it. A header opens a store when none is loading,
+  // and a close beat or a reset ends it. A refused header has no result and leaves the store as it was.
+  task automatic map_stores();
+    int previous;
+    int position;
+    bit loading;
+    previous = -1;
+    position = 0;
+    loading = 1'b0;
+    mapped_count = 0;
+    store_count = 0;
+    for (int i = 0; i < beat_count; i++) begin
+      logic [23:0] tag;
+      tag = beats[i][279:256];
+      if (beats[i][281]) loading = 1'b0;
+      if (tag[3:0] != inst_id) continue;
+      if (tag[14:12] == 3'd4) loading = 1'b0;
+      if (tag[14:12] != 3'd1 || mapped_count >= result_count || result_id(mapped_count) != tag[11:4]) continue;
+      if (!loading) begin
+        store_count++;
+        previous = -1;
+        position = 0;
+        loading = 1'b1;
+      end
+      position++;
+      job_store[mapped_count] = store_count;
+      job_position[mapped_count] = position;
+      job_previous[mapped_count] = previous;
+      job_subblocks[mapped_count] = (1 << beats[i][1:0]) * (1 << beats[i][3:2]);
+      job_timed[mapped_count] = 1'b0;
+      previous = mapped_count;
+      mapped_count++;
+    end
+  endtask
+
+  // A slot fetches the first word and the table of the next job of its store while the current job runs, so
+  // each result must follow the previous result of its store by exactly four cycles a step. Aborted jobs take
+  // no steps and are not timed. The clock is counted here, not read from the main block, to avoid a race.
+  always @(posedge clk) begin
+    store_clock++;
+    if (md_valid && player_state != PL_OFF && reset_state == RS_NONE) begin
+      int found;
+      found = -1;
+      for (int i = 0; i < mapped_count; i++) begin
+        if (!job_timed[i] && !res_cancelled[i] && result_id(i) == md_job) begin
+          found = i;
+          break;
+        end
+      end
+      if (found >= 0) begin
+        int previous;
+        job_timed[found] = 1'b1;
+        job_result_cycle[found] = store_clock;
+        previous = job_previous[found];
+        if (previous >= 0 && job_timed[previous] && !md_abort && !results[previous][151]) begin
+          longint seen;
+          longint expected;
+          seen = store_clock - job_result_cycle[previous];
+          expected = 4 * longint'(subblock_steps(lanes)) * job_subblocks[found];
+          if (seen != expected)
+            fail($sformatf("store %0d, job %0d of the store (id %0d, entry %0d): %0d cycles after job %0d, expected %0d",
+                           job_store[found], job_position[found], md_job, found, seen, result_id(previous), expected));
+          store_pairs++;
+        end
+      end
+    end
+  end
+
+  task automatic report_store_timing();
+    $display("[%0t] %s: %0d jobs in %0d stores came %0d cycles a subblock after the previous job of their store",
+             $realtime, test_name, store_pairs, store_count, 4 * subblock_steps(lanes));
+  endtask
+
   // run steps
   task automatic start_player();
     beat_index = 0;
@@ -1479,6 +1564,7 @@ module rdoq_tb;
     reset_rise_cycle = -1;
     watchdog_limit = 64'd400000;
     load_case();
+    map_stores();
     for (int i = 0; i < MAX_RESULTS; i++) begin
       res_sent[i] = 1'b0;
       res_received[i] = 1'b0;
@@ -1532,6 +1618,7 @@ module rdoq_tb;
     end
     if (test_name == "workload") $display("FIGURE cycles %0d", cycle - start_cycle);
     if (is_throughput || test_name == "workload" || test_name == "small") report_throughput();
+    report_store_timing();
     if (test_name == "chain") chain_reset_step();
     if (test_name == "reset") reset_step();
     if (test_name == "reset") reset_read_step();
