@@ -8,8 +8,9 @@ routed. ``runs/signoff.csv`` holds the main figures of the release run r24, the 
 run r23's block failed, and its figures are in its record); it is written by ``signoff run --record``.
 Hold is not timed before the clock tree. A record of each run that decided something is in this folder.
 
-The RTL is frozen at commit 76b95ef: every run from r05 on uses it, and a later change needs a reason from a
-report, a review or a failing test.
+The RTL was frozen at commit 76b95ef, and runs r05 to r30 use it. Commit f340c50 mends three faults that failing
+bench runs showed (r32), and runs from r31 on use its RTL. A later change needs a reason from a report, a review or
+a failing test.
 
 .. list-table::
    :header-rows: 1
@@ -377,3 +378,25 @@ report, a review or a failing test.
      - not routed
      - 31,997.3 (instances, 58.9%)
      - r29_r30_grt_whole_spef.rst
+   * - r31
+     - f340c50 (the mended RTL, the memories' check derate), one ``make signoff`` from an empty build folder in a fresh clone, 14 threads
+     - STAGE_R31
+     - CELLS_R31
+     - WNS_R31
+     - TNS_R31
+     - HOLD_R31
+     - OVF_R31
+     - not routed
+     - AREA_R31
+     - r31_mended_rtl_layout.rst
+   * - r32
+     - 2a5bb2f (RTL of f340c50)
+     - function checks only
+     - none
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - none
+     - r32_function_checks.rst

@@ -15,7 +15,10 @@ block is in `runs/r22_clock.png` (runs r21's and r18's in `runs/r21_clock.png` a
 
 ## Targets and results
 
-Figures come from the RTL of commit 76b95ef, which is frozen, and from the run named in each row (`runs/`). The
+The layout figures below come from the RTL of commit 76b95ef and from the run named in each row (`runs/`). Commit
+f340c50 changed the RTL for three faults and put the memories' derate on their setup and hold checks (see Status);
+the block of that RTL and those constraints is being built in run r31 and is not yet signed off, so the layout rows
+are of release 1.0's block. The function rows (bench, coverage, mutants, throughput) are of the present RTL. The
 release run r24 (`runs/r24_release_run.rst`) built the block from an empty build folder in a fresh clone at 14
 threads, as three make commands on that one build folder, because the stages' times added up, with other runs
 beside them, to more than a working session: synthesis to global routing at commit a8498e1, detailed routing at 1ef5577, and
@@ -35,7 +38,7 @@ checks. Every other own check passes.
 | Compute clock, setup at SS | 841.75 ps | met: WNS +4.4 ps (`u_sched.select_same` to `u_sched.look_table[1]`); TT +93.3 ps, FF +132.7 ps | r24 |
 | Hold | 0 ps at every corner | met: +28.2 ps at SS, +14.4 ps at TT, +2.6 ps at FF (a scan-input path of the neighbor state) | r24 |
 | Register clock | 4.0 ns | met (no failing reg_clk path in sign-off's slack check) | r24 |
-| Uncertainty and derates | 25 ps setup, 8 ps hold, 5% OCV | in both SDCs; sign-off sdc passes | r24 |
+| Uncertainty and derates | 25 ps setup, 8 ps hold, 5% OCV; memories 10% | in both SDCs; sign-off sdc passes; the memories' 10% on their delays in r24, and from commit f340c50 on their setup and hold checks too | r24 |
 | Port budgets (md, chain, register port) | 547, 295 (521.75 outside), 1,700 ps | met: worst chain path inside 218.8 ps at SS (job_s_data[135]) | `make check-chain-paths`, r24 |
 | Clock insertion, skew and port registers | 350 ps, 80 ps, 25 ps | missed at SS: insertion 387.9 ps; skew 75.0 ps and port register -22.1 ps met; FF met: 296.6, 67.7, +20.9 ps | `make check-clock`, r24 |
 | Clock-pin slew and port skew (sign-off) | 60 ps at TT, 5% of the period | met: 53.8 ps, none of 29,934 register clock pins over; port skew 22.1 ps at SS | r24 |
@@ -51,10 +54,10 @@ checks. Every other own check passes.
 | Equivalence of the final netlist | equal to the RTL | proved (sign-off rtl and equiv) | r24 |
 | Timing views | within 10 ps of full-instance timing | met: late and early views of each corner within 3.68 ps at SS, 3.14 at TT, 2.92 at FF (late clock-to-output of md_valid); early clock-to-output within 3.23 ps | `make check-liberty`, r24 |
 | Two-instance stack | every seam path meets setup and hold at SS and FF | met: worst setup 366.3 ps at SS, worst hold 22.0 ps at FF, with 30 ps between the instances' clk pins | `make check-stack`, r24 |
-| Throughput | block_cycles x lanes <= 2,048 | 704 x 2 = 1,408; small blocks 0.697 coefficients a lane a cycle | r24 |
-| Bench | every run passes | passes | r24 |
-| Coverage | 90% of lines and branches | 100% of lines and branches | r24 |
-| Mutants | 26 of 30 and 14 of 20 | 100% and 95% | r24 |
+| Throughput | block_cycles x lanes <= 2,048 | 704 x 2 = 1,408; small blocks 0.697 coefficients a lane a cycle | r32 |
+| Bench | every run passes | all twelve runs pass | r32 |
+| Coverage | 90% of lines and branches | 100% of lines (1,575) and branches (474) | r32 |
+| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | r32 |
 | Power | recorded | 109.2 mW at SS on the sustained workload (clock 18.4, memories 54.0) | r24 |
 | Cells | 121,000 planned (the first synthesis at LANES=2 gave 120,886; the estimate of about 50,000 left out the per-slot prefetch tables, the 64 job records and the pipelining) | 120,687 after synthesis, 131,628 placed cells at LANES=2 (129,649 before the eco stage's repair) (146,981 after synthesis at LANES=4 in r01) | r24, r01 |
 | Scan chains | 8, 0 to 6 on clk, 7 on reg_clk | 8 chains of 29,934 flops; shift simulation passes on the final netlist | r24 |
@@ -76,11 +79,15 @@ r28, one `make signoff` from an empty build folder, was stopped in global routin
 
 ## Status
 
-RTL freeze is declared at commit 76b95ef. Every run from r05 on uses that RTL, and a later change needs a reason
-from a report, a review or a failing test.
+RTL freeze was declared at commit 76b95ef, and runs r05 to r30 use that RTL. Commit f340c50 changes it for three
+faults, each shown by a bench run that fails on the earlier RTL and passes on the new one (run r32): a record freed
+by a drop, or by an emit of an aborted job, could be taken by a header only four cycles later (the `drops` run);
+a compute register read answered just before `rst_n` fell returned 0 (the `reset` run); and the rate-table fetch
+served the lowest-numbered waiting slot first, so a slot now and then lost a step between jobs (the `decide` run,
+and the store timing of every run). A later change still needs a reason from a report, a review or a failing test.
 
 Closed: the specification, interface and review table; the reference model and the generated bench cases; the
-RTL at LANES=2 and its self-checking bench, which passes all eleven runs against the model with full line and
+RTL at LANES=2 and its self-checking bench, which passes all twelve runs against the model with full line and
 branch coverage; constraints for the functional and shift modes; the flow to GDS as scripted, content-stamped
 stages (scan insertion and stitching, timing-driven global placement, chain output registers at their pins,
 scripted clock tree with its upper nets on M6 and M7, wire values fitted to extraction, global routing with
@@ -136,9 +143,14 @@ Open:
   machine, begun empty in a fresh clone, not as one uninterrupted `make signoff` (`runs/r24_release_run.rst`).
   The release is not fully signed off: the sign-off command passes, and the clock insertion at SS above is
   missed.
-- A surviving mutant without a port-level test: the fold-only term of a subblock-sum clock-gate enable, which
-  the scheduler as built never exercises alone (`runs/r07_function_signoff.rst`).
-- A claim can wait one slot turn in rare cases, which is not counted in `WAIT_COUNT` and not checked.
+- Two surviving mutants without a port-level test (r32, `runs/r32_function_checks.rst`). One is the fold-only
+  term of a subblock-sum clock-gate enable, which the scheduler as built never exercises alone. The other makes a
+  slot's subblock read wait for any store's write-back, not only its own store's: it can delay only the start of
+  a store that an idle slot takes, by one slot turn, and the specification leaves that time free. The write-back
+  term of that read grant never blocks a read in any run, so removing it would survive as well.
+- The `decide` run's fetch bursts make the earlier fetch order lose a step only at the present latencies. A later
+  change of those latencies could stop the run from catching that fault without any run failing. Its closing line
+  gives the number of jobs timed (248 in r32), which is worth watching.
 - Small-block throughput is 0.697 against an ideal 0.727 coefficients a lane a cycle, because levels leave in
   decision order only from finished stores. It meets the goal of 0.5.
 - The chain-bus comment in the SDC gives 841.75 - 295 = 521.75 ps; the 295 ps inside is what remains after the
