@@ -149,7 +149,9 @@ The chip's scheduler holds six credits for each instance after a reset and spend
 with a header. It gets one back with each ``md_credit`` pulse. It must close a store with a close beat before the
 next job would overflow its 64 words, and it should close stores early enough that four stores are running.
 Every job's table must be complete before its header, and a table slot must not be rewritten until every job that
-uses it has sent its result. At most 64 jobs may be held by one instance.
+uses it has sent its result. At most 64 jobs may be held by one instance. A dropped job, or an aborted job that
+the mode decision answers, stops counting at the edge after the instance captures the decision, so a header that
+reaches the instance's job input register at the same edge as the decision still finds the job held.
 
 When the chip pulses ``rst_n`` of one instance, it must treat every job of that instance whose result it has not
 seen as aborted, reload six credits, and send that instance's next rate tables addressed to it. The instance takes
