@@ -85,6 +85,11 @@ foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} { incr wired_before }
 }
 
+# Keep an incremental global route open around the swaps
+# A master swap marks its nets dirty in the global router, which crashes (signal 11 in addDirtyNet, run r31) unless
+# an incremental route is open.
+global_route -start_incremental
+
 # Repair setup with threshold-voltage swaps only
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence vt_swap -skip_last_gasp -repair_tns 100 \
   -max_utilization 80
@@ -155,6 +160,8 @@ for {set round 1} {$round <= 4} {incr round} {
   puts "route_eco: hold round $round, $swapped cells swapped to LVT"
   if {$swapped == 0} break
 }
+
+global_route -end_incremental
 
 # Make sure that no wire was lost
 set wired_after 0
