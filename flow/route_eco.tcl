@@ -52,6 +52,10 @@ proc twin_master {master flavor} {
 # The instance that drives the net of a pin given by its full name
 proc driver_inst {pin_name} {
   set iterm [$::block findITerm $pin_name]
+  # The timer prints instance names with plain brackets, where the database escapes them
+  if {$iterm eq "NULL"} {
+    set iterm [$::block findITerm [string map [list "\[" "\\\[" "\]" "\\\]"] $pin_name]]
+  }
   if {$iterm eq "NULL"} { error "route_eco: no pin $pin_name in the database" }
   set net [$iterm getNet]
   if {$net eq "NULL"} { return NULL }
