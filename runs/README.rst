@@ -380,14 +380,14 @@ a failing test.
      - r29_r30_grt_whole_spef.rst
    * - r31
      - f340c50 (the mended RTL, the memories' check derate), one ``make signoff`` from an empty build folder in a fresh clone, 14 threads
-     - STAGE_R31
-     - CELLS_R31
-     - WNS_R31
-     - TNS_R31
-     - HOLD_R31
-     - OVF_R31
-     - not routed
-     - AREA_R31
+     - eco stage (routed with 0 violations in 2 h 13 min; the eco stage stopped on two faults of its script, mended in 4e73c59 and cf8bf4b, then crashed in its hold pass, not yet mended)
+     - 141,384 instances at global routing
+     - +28.5 (global routing); -28.3 on the routed extraction with the flow's constraints, +8.1 after 35 threshold-voltage swaps
+     - 0 (global routing); -250.8 routed, before the swaps
+     - +5.1 ps (global routing, one endpoint under the 15 ps margin); -18.8 ps routed, before repair
+     - 0
+     - router 0 violations; sign-off's DRC not run
+     - 31,882 (instances, 58.7%, global routing)
      - r31_mended_rtl_layout.rst
    * - r32
      - 2a5bb2f (RTL of f340c50)

@@ -73,9 +73,9 @@ Each release is named by its commit; the repository holds no tags.
 |---|---|---|---|---|
 | 1.0 | 7c0c70c | r24 | SIGNOFF PASS rdoq, 28 passed | clock insertion at SS, 387.9 ps against 350 (`own:check-clock`) |
 
-Release 1.1, which is to meet the insertion target on a signed-off block, has not been made. Its flow is on this
-branch from commit dc95e11 and has been run as far as the start of detailed routing (r29). The release attempt
-r28, one `make signoff` from an empty build folder, was stopped in global routing (`runs/r28_release_attempt.rst`).
+Release 1.1, which is to sign off the RTL of commit f340c50 and meet the insertion target, has not been made. Its
+run is r31, begun from an empty build folder and not yet ended (see Open). The earlier attempt r28, on the RTL of
+76b95ef, was stopped in global routing (`runs/r28_release_attempt.rst`).
 
 ## Status
 
@@ -103,6 +103,11 @@ command and the own checks; CI (`make ci`); release 1.0 (commit 7c0c70c, run r24
 
 Open:
 
+- The block of the present RTL and constraints (commit f340c50) is not signed off. Run r31
+  (`runs/r31_mended_rtl_layout.rst`), one `make signoff` from an empty build folder in a fresh clone, routed with 0 violations and stopped in the eco stage. That stage crashed in the global router on its first swap, then stopped on a pin name, both mended (commits 4e73c59 and cf8bf4b), and then crashed in its hold pass, which is not yet mended. On the routed extraction setup read -28.3 ps and hold -18.8 ps before the repair, and 99 pins of one 86-load net were over the slew limit.
+  Its stages are kept in its build folder on this machine, so `make signoff` in that clone takes it on from the
+  stage that stopped. Until it passes, the layout figures above and release 1.0 are of the RTL of 76b95ef, and the
+  memories' checks carry their 10% derate on no signed-off block.
 - Clock insertion at SS is 387.9 ps against 350 on the signed-off block (`own:check-clock`, release run r24, as
   in r22), so the block is not fully signed off. The target is reachable: run r23 (`runs/r23_trunk_rule.rst`)
   routed the 25 trunk nets at a rule of 0.16 um on M6 and M7 and measured 307.7 ps at SS and 227.1 ps at FF, with
