@@ -104,10 +104,13 @@ command and the own checks; CI (`make ci`); release 1.0 (commit 7c0c70c, run r24
 Open:
 
 - The block of the present RTL and constraints (commit f340c50) is not signed off. Run r31
-  (`runs/r31_mended_rtl_layout.rst`), one `make signoff` from an empty build folder in a fresh clone, routed with 0 violations and stopped in the eco stage. That stage crashed in the global router on its first swap, then stopped on a pin name, both mended (commits 4e73c59 and cf8bf4b), and then crashed in its hold pass, which is not yet mended. On the routed extraction setup read -28.3 ps and hold -18.8 ps before the repair, and 99 pins of one 86-load net were over the slew limit.
-  Its stages are kept in its build folder on this machine, so `make signoff` in that clone takes it on from the
-  stage that stopped. Until it passes, the layout figures above and release 1.0 are of the RTL of 76b95ef, and the
-  memories' checks carry their 10% derate on no signed-off block.
+  (`runs/r31_mended_rtl_layout.rst`), one `make signoff` from an empty build folder in a fresh clone, routed with
+  0 violations and stopped in the eco stage. That stage crashed in the global router on its first swap, then
+  stopped on a pin name, both mended (commits 4e73c59 and cf8bf4b), and then crashed in its hold pass, which is
+  not yet mended. On the routed extraction setup read -28.3 ps and hold -18.8 ps before the repair, and 99 pins of
+  one 86-load net were over the slew limit. `make signoff` in a build folder that holds its stages takes it on
+  from the stage that stopped. Until it passes, the layout figures above and release 1.0 are of the RTL of
+  76b95ef, and the memories' checks carry their 10% derate on no signed-off block.
 - Clock insertion at SS is 387.9 ps against 350 on the signed-off block (`own:check-clock`, release run r24, as
   in r22), so the block is not fully signed off. The target is reachable: run r23 (`runs/r23_trunk_rule.rst`)
   routed the 25 trunk nets at a rule of 0.16 um on M6 and M7 and measured 307.7 ps at SS and 227.1 ps at FF, with
