@@ -9,7 +9,7 @@ with an empty build folder, from 01:59 UTC. That commit changes the RTL for thre
 next edge after a drop, the register read held through ``rst_n``, the table fetch in turn) and puts the memories'
 10% derate on their setup and hold checks as well as their delays. Later commits change only the bench, the cases,
 the documents and the sign-off configuration, none of them an input of a flow stage, so that the sign-off command
-reads the twelve-run bench. Helpers' bench runs (up to three threads)
+reads the twelve-run bench. Other bench runs (up to three threads)
 and a function check (two jobs, r32) ran beside synthesis to placement. The clone was moved to those commits
 during global routing.
 
