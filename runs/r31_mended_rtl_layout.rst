@@ -7,11 +7,10 @@ How the run was made
 ``make signoff NUM_CORES=14 SIGNOFF_JOBS=8 OWN_JOBS=4 SIGNOFF_ARGS=--record`` in a fresh clone at commit f340c50,
 with an empty build folder, from 01:59 UTC. That commit changes the RTL for three faults (the record freed at the
 next edge after a drop, the register read held through ``rst_n``, the table fetch in turn) and puts the memories'
-10% derate on their setup and hold checks as well as their delays. Later commits change only the bench, the cases,
-the documents and the sign-off configuration, none of them an input of a flow stage, so that the sign-off command
-reads the twelve-run bench. Other bench runs (up to three threads)
-and a function check (two jobs, r32) ran beside synthesis to placement. The clone was moved to those commits
-during global routing.
+10% derate on their setup and hold checks as well as their delays. The commits after it up to 1790ccd change only the
+bench, the cases, the documents and the sign-off configuration, none of them an input of a flow stage, and the
+clone took them so that the sign-off command reads the twelve-run bench. Later ones mend the eco stage (below). Other bench runs (up to three threads)
+and a function check (two jobs, r32) ran beside synthesis to placement.
 
 Synthesis to global routing
 ---------------------------
