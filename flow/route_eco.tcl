@@ -120,13 +120,34 @@ puts "route_eco: $slew_swaps slew drivers swapped to SLVT"
 # Repair hold by slowing data-path cells to LVT where setup has room
 # Each round takes, on every endpoint below the hold floor, the SLVT cell of its shortest path with the most setup
 # slack, and swaps it to LVT when that slack stays above the setup margin plus the swap's cost.
-proc hold_paths {floor} {
-  set paths {}
+# The timer frees the path ends of one path search at the next search, and a swap makes them stale, so a round keeps
+# only the endpoints' names and searches each endpoint's path again just before its swap; run r31 stopped with
+# signal 11 reading a path end of the first corner's search after the second corner's.
+proc hold_endpoints {floor} {
+  set endpoints {}
   foreach corner $::env(CORNERS) {
-    lappend paths {*}[find_timing_paths -path_delay min -corner $corner -slack_max $floor -group_path_count 500 \
-                        -endpoint_path_count 1]
+    foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $floor -group_path_count 500 \
+                    -endpoint_path_count 1] {
+      set pin [get_property $path endpoint]
+      lappend endpoints [list $corner [get_full_name $pin] [get_property $pin is_port]]
+    }
   }
-  return $paths
+  return $endpoints
+}
+# Output pins of the cells on one endpoint's shortest path below the floor at one corner, from a search of its own
+proc hold_path_pins {corner name is_port floor} {
+  set to [expr {$is_port ? [get_ports $name] : [get_pins $name]}]
+  if {![llength $to]} { error "route_eco: hold endpoint $name not found in the timer" }
+  set pins {}
+  foreach path [find_timing_paths -path_delay min -corner $corner -to $to -slack_max $floor -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      # A block port has no cell (and no Liberty port, on which the timer's is_clock property would fail)
+      if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} continue
+      lappend pins $pin
+    }
+  }
+  return $pins
 }
 proc setup_room {cell} {
   set room 1e9
@@ -139,13 +160,10 @@ proc setup_room {cell} {
 set hold_swaps 0
 for {set round 1} {$round <= 4} {incr round} {
   set swapped 0
-  foreach path [hold_paths $::env(ECO_HOLD_FLOOR)] {
+  foreach endpoint [hold_endpoints $::env(ECO_HOLD_FLOOR)] {
     set best NULL
     set best_room [expr {$::env(ECO_SETUP_MARGIN) + 15.0}]
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      # A block port has no cell (and no Liberty port, on which the timer's is_clock property would fail)
-      if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} continue
+    foreach pin [hold_path_pins {*}$endpoint $::env(ECO_HOLD_FLOOR)] {
       set cell [get_cells -of_objects $pin]
       set inst [sta::sta_to_db_inst $cell]
       if {$inst eq "NULL" || [[$inst getMaster] isSequential] || [$inst isFixed]} continue
