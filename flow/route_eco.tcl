@@ -185,14 +185,15 @@ for {set round 1} {$round <= 4} {incr round} {
 
 global_route -end_incremental
 
-# Make sure that no wire was lost
+# Count the nets that lost their wires
+# In run r31 the nets of the swapped cells lost their detailed wires across the incremental global route (137,791
+# routed nets before 97 swaps, 137,467 after). The wires can be kept only when none is lost; otherwise the loss is a
+# cause below, and the whole block is routed again.
 set wired_after 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} { incr wired_after }
 }
-if {$wired_after != $wired_before} {
-  error "route_eco: $wired_before routed nets before the swaps, $wired_after after"
-}
+puts "route_eco: $wired_before routed nets before the swaps, $wired_after after"
 read_extraction
 report_state "after the swaps in place, on the extraction"
 
@@ -212,6 +213,9 @@ set slews [sta::max_slew_violation_count]
 if {$slews > 0} { lappend causes "$slews pins over the slew limit" }
 set caps [sta::max_capacitance_violation_count]
 if {$caps > 0} { lappend causes "$caps pins over the capacitance limit" }
+if {$wired_after != $wired_before} {
+  lappend causes "[expr {$wired_before - $wired_after}] nets lost their wires in the swaps"
+}
 source $::env(RDOQ_ROOT)/flow/clock_split.tcl
 set gated [rdoq_gated_leaves_over $::env(ECO_CLOCK_SLEW)]
 if {[llength $gated]} { lappend causes "[llength $gated] gated leaf nets over $::env(ECO_CLOCK_SLEW) ps of clock-pin slew" }
