@@ -379,14 +379,14 @@ a failing test.
      - 31,997.3 (instances, 58.9%)
      - r29_r30_grt_whole_spef.rst
    * - r31
-     - f340c50 (the mended RTL, the memories' check derate), one ``make signoff`` from an empty build folder in a fresh clone, 14 threads
-     - eco stage (routed with 0 violations in 2 h 13 min; the eco stage stopped on two faults of its script, mended in 4e73c59 and cf8bf4b, then crashed in its hold pass, not yet mended)
+     - f340c50 (the mended RTL, the memories' check derate), one ``make signoff`` from an empty build folder in a fresh clone, 14 threads; eco stage taken up again at 6e9f2ee and 3c8d293
+     - sign-off: ``SIGNOFF FAIL`` on slack (routed clean twice; the eco stage needed new cells and routed the whole block again); own check-clock fails
      - 141,384 instances at global routing
-     - +28.5 (global routing); -28.3 on the routed extraction with the flow's constraints, +8.1 after 35 threshold-voltage swaps
-     - 0 (global routing); -250.8 routed, before the swaps
-     - +5.1 ps (global routing, one endpoint under the 15 ps margin); -18.8 ps routed, before repair
+     - -9.9 at SS (sign-off, 13 endpoints of one source); +28.5 at global routing
+     - -0.061 ns at SS (sign-off, 13 endpoints)
+     - -5.4 ps at FF (sign-off, 3 endpoints); +29.8 at SS, +12.4 at TT
      - 0
-     - router 0 violations; sign-off's DRC not run
+     - router 0 violations after the eco stage's route
      - 31,882 (instances, 58.7%, global routing)
      - r31_mended_rtl_layout.rst
    * - r32

@@ -125,9 +125,9 @@ end's properties::
      2# sta::PathExpanded::expand(sta::Path const*, bool) in /usr/local/bin/openroad.bin
      4# sta::Properties::getProperty(sta::PathEnd*, std::basic_string_view<char, std::char_traits<char> >) in /usr/local/bin/openroad.bin
 
-The hold pass (``hold_paths`` in ``flow/route_eco.tcl``) reads the paths of the endpoints under the floor while it
-swaps cells, and a path end that a swap has made stale is the likely cause. That was not confirmed, and the session's
-work ended with the stage stopped at 07:40. The stages up to routing are kept in the build folder.
+The hold pass read the path ends of both corners' searches after the second search, and the timer frees one
+search's path ends at the next; a swap also makes them stale. The session's work ended with the stage stopped at
+07:40, and the stages up to routing stayed in the build folder.
 
 A scratch session on ``5_route.odb`` with the same extraction (``5_route.sdc``, the flow's constraints) showed
 where the two worst figures come from:
@@ -142,3 +142,104 @@ where the two worst figures come from:
 Not run or not reached: the eco stage's repair, the final report and GDS, the sign-off command, the own checks
 and the views. The clock insertion of this block is not yet measured.
 
+
+The eco stage, taken up again
+-----------------------------
+
+Between the two working sessions the clone's working folder was replaced, and its build folder on this machine
+was kept. The clone was made again at the same path from commit e28071e, with its build folder linked to the same
+place. Before any stage ran, the stage runner's digest of each stage's inputs was computed with the command lines
+that ``make`` gives, and every stage from synthesis to routing matched its stamp. ``make signoff`` (the same
+command) therefore kept those stages and began at the eco stage.
+
+Commit 6e9f2ee mends the hold pass: a round keeps only the endpoints' names and searches each endpoint's path
+again just before deciding its swap. With it the stage ran from 08:46, repeated the setup and slew swaps, and the
+hold pass swapped 36, 12, 4 and 1 cells to LVT in its four rounds. The stage then stopped on its own check that
+every routed net kept its wires::
+
+    route_eco: 137791 routed nets before the swaps, 137467 after
+
+A scratch session on ``5_route.odb`` showed where the wires went. One NAND2x1 of SLVT, swapped to LVT with an
+incremental global route open, kept the wires of its three nets through the start of the route and the swap; after
+``global_route -end_incremental`` none of them had a wire. So the end of the incremental global route removes the
+detailed wires of every net on a swapped cell, and the stage's in-place path can keep the route stage's wires only
+when it swaps nothing. That path has not been mended: this block needed new cells in any case (below).
+
+Commit 3c8d293 makes the lost wires a cause for new cells and a route of the whole block, in place of an error. The
+stage ran again from 09:04 and logged its causes after the swaps in place (97 cells: 35 for setup, 9 for slew,
+53 for hold)::
+
+    route_eco: new cells needed: hold -18.8 ps below the floor of 3 ps
+    route_eco: new cells needed: 91 pins over the slew limit
+    route_eco: new cells needed: 324 nets lost their wires in the swaps
+    route_eco: new cells needed: 6 gated leaf nets over 64 ps of clock-pin slew
+
+It split the 11 gated leaf nets over 58 ps at SS and FF (ten row and column clocks of the neighbor state and two
+rate-table gates). The repair then buffered 5 nets for slew, found no setup endpoint under its 8 ps margin, and
+repaired hold on 1,229 endpoints under its 12 ps margin, from -18.8 ps (the scan input of
+``u_decision.u_rate_table.sig_sign_cost[84]``) to +12.0 ps on the placement estimate of the changed nets. The
+resizer's log gives "Inserted 2 hold buffers" for that repair, with the area up 0.4%; 1,763 cells were new,
+moved or resized and 3,510 nets lost their wires. Global routing of the 3,760 nets without wires took 2 min 8 s
+with no overflow. The detailed route of the whole block from the global routes took 2 h 6 min at 14 threads and
+reached 0 violations in its sixth pass (DRT-0199 after each pass: 71,126, 9,058, 8,245, 276, 8, 0), with
+1,303,172 um of wire on M2 to M7 and 1,592,313 vias. The stage ended at 11:56, 2 h 52 min after it began.
+
+Final stage and sign-off
+------------------------
+
+The final stage (report and GDS) took from 11:56 to about 12:20, and the views, the sign-off command (8 jobs,
+``--record``) and the own checks (4 jobs) then ran side by side. The flow's final report, on the flow's
+constraints, read setup -27.75 ps (paths from ``scan_en``, which sign-off does not time) and hold -3.25 ps at FF
+(``u_decision.g_lane[1].u_lane.tail4_term_d2[26]``).
+
+The sign-off command::
+
+    FAIL  slack        33 of 36 items passed, 1871 s
+        fail setup/func/SS: -0.009927 ns (at least 0), u_sched.residual_store[2]$_DFF_P_/QN to u_sched.step_residual[37]$_DFF_P_/D; 13 of 62826 endpoints miss, by 0.06096 ns in all
+        fail hold/func/FF: -0.005449 ns (at least 0), u_decision.u_accum.res_cost[15]$_DFF_P_/QN to u_store1.write_data_q[46]$_DFF_P_/SI; 3 of 62822 endpoints miss, by 0.00698 ns in all
+        fail hold/shift/FF: -0.005449 ns (at least 0), u_decision.u_accum.res_cost[15]$_DFF_P_/QN to u_store1.write_data_q[46]$_DFF_P_/SI; 3 of 62822 endpoints miss, by 0.00698 ns in all
+
+Every other section that ran before the slack section passed (lock, size, design, bench, coverage, placement,
+structure, grid, macros, crossings, equiv, lvs, electrical, parasitics, corners), and power, gatesim and rtl after
+it. The worst slacks at each corner, from the sign-off command's tables (``timing/func/*/sta.tsv``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup
+     - Hold
+   * - SS
+     - -9.9 ps (13 endpoints under 0, 44 under 10 ps)
+     - +29.8 ps
+   * - TT
+     - +94.9 ps
+     - +12.4 ps
+   * - FF
+     - +134.6 ps
+     - -5.4 ps (3 endpoints under 0, 24 under 6 ps, 125 under 10 ps)
+
+The 13 setup endpoints share one source and one path: ``u_sched.residual_store[2]`` (SDFHx4), an inverter and an
+AND gate, three placement buffers, then ``place13632``, a BUFx10 of LVT driving 129 loads (82.6 fF), whose load
+``_151236_`` (OA211x2) takes 234 ps at SS. The three hold endpoints are two scan inputs of store registers
+(``u_store1.write_data_q[46]``, ``u_store1.read_data[230]``) behind one hold buffer each, and the data input of
+``u_decision.g_lane[1].u_quant.error_s9[2][6]`` (-0.1 ps). The eco stage had repaired setup to its 8 ps margin on
+the extraction and hold to its 12 ps margin on the placement estimate of the nets that it changed, and then
+routed the whole block again; nothing times the block between that route and sign-off.
+
+The own checks:
+
+- ``check-clock`` fails at both corners::
+
+      check-clock: SS clk, insertion delay 408.1 ps, skew 93.0 ps
+      check-clock: FAIL SS: clk port register u_chain.tap_data[222]$_DFF_P_ is +28.0 ps from the mean, limit 25; clk insertion delay 408.1 ps, limit 350; clk skew 93.0 ps, limit 80
+      check-clock: FAIL FF: clk port register u_chain.tap_data[222]$_DFF_P_ is +30.0 ps from the mean, limit 25
+
+  At FF the insertion is 316.9 ps and the skew 79.9 ps. ``reg_clk`` meets its figures (89.0 ps insertion at SS).
+  On the two clock paths of the worst setup path at SS (sign-off's report), the step from the root buffer's
+  output to a quadrant buffer's output takes 104 and 132 ps, against 31 to 49 ps for each step below it. r24's
+  tree was not read the same way, and the cause is not yet diagnosed.
+- ``check-trunk`` passes: every segment of the 25 trunk nets on M6 and M7 is 0.16 um or wider.
+- ``check-stack`` passes at SS and FF (worst seam setup 371.7 ps at SS, hold 23.5 ps at FF).
+- ``check-slvt`` 3.4% of the logic cells, ``check-utilization`` 53.92%, ``check-pins`` 430 pairs, and the chain
+  paths within 295 ps at SS pass.

@@ -16,11 +16,11 @@ block is in `runs/r22_clock.png` (runs r21's and r18's in `runs/r21_clock.png` a
 ## Targets and results
 
 The layout figures below come from the RTL of commit 76b95ef and from the run named in each row (`runs/`). Commit
-f340c50 changed the RTL for three faults and put the memories' derate on their setup and hold checks (see Status);
-the block of that RTL and those constraints is being built in run r31 and is not yet signed off, so the layout rows
-are of release 1.0's block. The function rows (bench, coverage, mutants, throughput) are of the present RTL. The
-release run r24 (`runs/r24_release_run.rst`) built the block from an empty build folder in a fresh clone at 14
-threads, as three make commands on that one build folder, because the stages' times added up, with other runs
+f340c50 changed the RTL for three faults and put the memories' derate on their setup and hold checks (see Status).
+The block of that RTL and those constraints was built in run r31 and failed sign-off (setup at SS -9.9 ps on 13
+endpoints, hold at FF -5.4 ps on three) and the project's clock check (see Open), so the layout rows are still
+those of release 1.0's block. The function rows (bench, coverage, mutants, throughput) are of the present RTL. The release run r24
+(`runs/r24_release_run.rst`) built the block from an empty build folder in a fresh clone at 14 threads, as three make commands on that one build folder, because the stages' times added up, with other runs
 beside them, to more than a working session: synthesis to global routing at commit a8498e1, detailed routing at 1ef5577, and
 `make signoff NUM_CORES=14 SIGNOFF_JOBS=8 OWN_JOBS=4 SIGNOFF_ARGS=--record` at commit 7c0c70c for the eco and final
 stages, the views, the sign-off command and the own checks; each command kept the stages before it because their
@@ -74,8 +74,9 @@ Each release is named by its commit; the repository holds no tags.
 | 1.0 | 7c0c70c | r24 | SIGNOFF PASS rdoq, 28 passed | clock insertion at SS, 387.9 ps against 350 (`own:check-clock`) |
 
 Release 1.1, which is to sign off the RTL of commit f340c50 and meet the insertion target, has not been made. Its
-run is r31, begun from an empty build folder and not yet ended (see Open). The earlier attempt r28, on the RTL of
-76b95ef, was stopped in global routing (`runs/r28_release_attempt.rst`).
+run r31, begun from an empty build folder, ended with `SIGNOFF FAIL` on slack (setup at SS, hold at FF) and missed the clock
+insertion, skew and port-register targets (see Open). The earlier attempt r28, on the RTL of 76b95ef, was stopped
+in global routing (`runs/r28_release_attempt.rst`).
 
 ## Status
 
@@ -104,13 +105,23 @@ command and the own checks; CI (`make ci`); release 1.0 (commit 7c0c70c, run r24
 Open:
 
 - The block of the present RTL and constraints (commit f340c50) is not signed off. Run r31
-  (`runs/r31_mended_rtl_layout.rst`), one `make signoff` from an empty build folder in a fresh clone, routed with
-  0 violations and stopped in the eco stage. That stage crashed in the global router on its first swap, then
-  stopped on a pin name, both mended (commits 4e73c59 and cf8bf4b), and then crashed in its hold pass, which is
-  not yet mended. On the routed extraction setup read -28.3 ps and hold -18.8 ps before the repair, and 99 pins of
-  one 86-load net were over the slew limit. `make signoff` in a build folder that holds its stages takes it on
-  from the stage that stopped. Until it passes, the layout figures above and release 1.0 are of the RTL of
-  76b95ef, and the memories' checks carry their 10% derate on no signed-off block.
+  (`runs/r31_mended_rtl_layout.rst`), one `make signoff` from an empty build folder in a fresh clone, taken up
+  again at the eco stage after three mends of that stage (commits 4e73c59, cf8bf4b and 6e9f2ee) and one change
+  (3c8d293), routed clean twice and ended with
+  **`SIGNOFF FAIL`** on slack alone. Setup at SS is -9.9 ps on 13 endpoints, all from `u_sched.residual_store[2]`
+  through a 129-load placement buffer (`place13632`) to `u_sched.step_residual`; hold at FF is -5.4 ps on three
+  endpoints, the worst the scan input of `u_store1.write_data_q[46]`. Setup at TT (+94.9 ps) and FF, and hold at
+  SS (+29.8 ps) and TT (+12.4 ps) pass. The eco stage repaired setup to its 8 ps margin and hold to its 12 ps
+  margin, hold on the placement estimate of the nets that it changed, and then routed the whole block again,
+  which took those margins. The project's clock check fails at both corners: insertion 408.1 ps at SS (350), skew 93.0 ps (80) and
+  a port register +28.0 ps from the mean (25), and at FF the port register at +30.0 ps. The trunk carries its
+  0.16 um rule (`make check-trunk` passes); the cause of the slower tree is not yet diagnosed. Until the block of
+  f340c50 passes, the layout figures above and release 1.0 are of the RTL of 76b95ef, and the memories' checks
+  carry their 10% derate on no signed-off block.
+- The eco stage's in-place path cannot keep the route stage's wires once it swaps a cell: the end of the
+  incremental global route that it holds open around the swaps removes the detailed wires of every net on a
+  swapped cell (r31, and a scratch session on one swap). The stage then counts the loss as a cause and routes the
+  whole block again. No stage repairs hold or slew after that route.
 - Clock insertion at SS is 387.9 ps against 350 on the signed-off block (`own:check-clock`, release run r24, as
   in r22), so the block is not fully signed off. The target is reachable: run r23 (`runs/r23_trunk_rule.rst`)
   routed the 25 trunk nets at a rule of 0.16 um on M6 and M7 and measured 307.7 ps at SS and 227.1 ps at FF, with
@@ -138,15 +149,16 @@ Open:
   no overflow, after repairing 226 setup and 4,355 hold endpoints (4,445 hold buffers). That repair took 76
   minutes, since each hold buffer's nets are routed again; from commit 9cb003a on the tree stage repairs hold to the
   same 15 ps on the placement estimate, which left 1,771 hold endpoints to global routing in trial r30 (global
-  routing 1 h 30 min, +30.8 ps setup and +14.5 ps hold, 1,386 more hold buffers over the two stages). Detailed
-  routing, `check-trunk` on a routed block, the eco stage's swaps in place, the final stage and sign-off have not
-  run on this flow, and the margins of the new block against r24's are not yet known.
+  routing 1 h 30 min, +30.8 ps setup and +14.5 ps hold, 1,386 more hold buffers over the two stages). Run r31
+  then took this flow through detailed routing, the eco stage, the final stage and sign-off on the RTL of f340c50
+  (above): the trunk passes `check-trunk` on the routed block, and the insertion target is still missed.
 - The worst hold at sign-off is +2.6 ps at FF, on a scan-input path of the decision stage's neighbor state;
   setup at SS is +4.4 ps. Both pass with little margin.
 - In release 1.0 the eco stage repairs the routed block and then routes it all again in detail (2 h 17 min at
   14 threads in r22), since an incremental detailed route over kept wires stopped with DRT-1231 in runs r19 and
   r20 and with DRT-0206 in r20 (`runs/r19_eco_stage.rst`, `runs/r20_eco_retry.rst`). The stage from dc95e11 on
-  keeps every wire when swaps in place suffice; it has run only as a dry run on a tree-stage database.
+  was to keep every wire when swaps in place suffice; in r31 it needed new cells and routed the whole block again
+  in 2 h 6 min at 14 threads (2 h 52 min for the stage).
 - Release 1.0 comes from run r24, which was made as three make commands on one build folder kept on this
   machine, begun empty in a fresh clone, not as one uninterrupted `make signoff` (`runs/r24_release_run.rst`).
   The release is not fully signed off: the sign-off command passes, and the clock insertion at SS above is
