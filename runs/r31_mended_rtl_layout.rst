@@ -199,9 +199,15 @@ The sign-off command::
         fail hold/func/FF: -0.005449 ns (at least 0), u_decision.u_accum.res_cost[15]$_DFF_P_/QN to u_store1.write_data_q[46]$_DFF_P_/SI; 3 of 62822 endpoints miss, by 0.00698 ns in all
         fail hold/shift/FF: -0.005449 ns (at least 0), u_decision.u_accum.res_cost[15]$_DFF_P_/QN to u_store1.write_data_q[46]$_DFF_P_/SI; 3 of 62822 endpoints miss, by 0.00698 ns in all
 
-Every other section that ran before the slack section passed (lock, size, design, bench, coverage, placement,
-structure, grid, macros, crossings, equiv, lvs, electrical, parasitics, corners), and power, gatesim and rtl after
-it. The worst slacks at each corner, from the sign-off command's tables (``timing/func/*/sta.tsv``):
+The command ended at 13:31 with::
+
+    SIGNOFF FAIL rdoq (not signed off): 27 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    figures: ... cell_area_um2=21953 wire_length_um=1.3032e+06 power_mw=107.38 period_ns=0.84175 setup_slack_ns=-0.009927 hold_slack_ns=-0.005449 ...
+
+Its ``--record`` wrote these figures to the clone's ``runs/signoff.csv``; the repository's copy stays release
+1.0's. Every other section passed, drc (on its 116 drawn windows), routing, ir and mutants among them; the ones
+that ran before the slack section were lock, size, design, bench, coverage, placement, structure, grid, macros,
+crossings, equiv, lvs, electrical, parasitics and corners. The worst slacks at each corner, from the sign-off command's tables (``timing/func/*/sta.tsv``):
 
 .. list-table::
    :header-rows: 1
@@ -243,3 +249,8 @@ The own checks:
 - ``check-stack`` passes at SS and FF (worst seam setup 371.7 ps at SS, hold 23.5 ps at FF).
 - ``check-slvt`` 3.4% of the logic cells, ``check-utilization`` 53.92%, ``check-pins`` 430 pairs, and the chain
   paths within 295 ps at SS pass.
+- The Liberty views are within 2.86 ps of full-instance timing at SS (``check-liberty`` passes at SS, TT and FF),
+  the power feed points match, the four-state simulation passes, and the scan shift simulation passes on all
+  eight chains of 29,928 flops. Each check's bad-input run was rejected.
+
+Only ``check-clock`` failed among the own checks, so ``make signoff`` ended in error on both counts.

@@ -111,13 +111,14 @@ Open:
   **`SIGNOFF FAIL`** on slack alone. Setup at SS is -9.9 ps on 13 endpoints, all from `u_sched.residual_store[2]`
   through a 129-load placement buffer (`place13632`) to `u_sched.step_residual`; hold at FF is -5.4 ps on three
   endpoints, the worst the scan input of `u_store1.write_data_q[46]`. Setup at TT (+94.9 ps) and FF, and hold at
-  SS (+29.8 ps) and TT (+12.4 ps) pass. The eco stage repaired setup to its 8 ps margin and hold to its 12 ps
+  SS (+29.8 ps) and TT (+12.4 ps) pass, and so do the command's 27 other sections (DRC, LVS, equivalence, IR
+  drop, gate-level runs among them). The eco stage repaired setup to its 8 ps margin and hold to its 12 ps
   margin, hold on the placement estimate of the nets that it changed, and then routed the whole block again,
-  which took those margins. The project's clock check fails at both corners: insertion 408.1 ps at SS (350), skew 93.0 ps (80) and
-  a port register +28.0 ps from the mean (25), and at FF the port register at +30.0 ps. The trunk carries its
-  0.16 um rule (`make check-trunk` passes); the cause of the slower tree is not yet diagnosed. Until the block of
-  f340c50 passes, the layout figures above and release 1.0 are of the RTL of 76b95ef, and the memories' checks
-  carry their 10% derate on no signed-off block.
+  which took those margins. Of the own checks only the clock check fails, at both corners: insertion 408.1 ps at
+  SS (350), skew 93.0 ps (80) and a port register +28.0 ps from the mean (25), and at FF the port register at
+  +30.0 ps. The trunk carries its 0.16 um rule (`make check-trunk` passes); the cause of the slower tree is not
+  yet diagnosed. Until the block of f340c50 passes, the layout figures above and release 1.0 are of the RTL of
+  76b95ef, and the memories' checks carry their 10% derate on no signed-off block.
 - The eco stage's in-place path cannot keep the route stage's wires once it swaps a cell: the end of the
   incremental global route that it holds open around the swaps removes the detailed wires of every net on a
   swapped cell (r31, and a scratch session on one swap). The stage then counts the loss as a cause and routes the
