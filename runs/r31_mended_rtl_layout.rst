@@ -254,3 +254,6 @@ The own checks:
   eight chains of 29,928 flops. Each check's bad-input run was rejected.
 
 Only ``check-clock`` failed among the own checks, so ``make signoff`` ended in error on both counts.
+
+The layout of the final database is in ``runs/r31_layout.png`` (``flow/picture.tcl``, the same view as the
+README's picture of r24: placement density in color, M4 and M7 shapes).
