@@ -386,7 +386,7 @@ a failing test.
      - -0.061 ns at SS (sign-off, 13 endpoints)
      - -5.4 ps at FF (sign-off, 3 endpoints); +29.8 at SS, +12.4 at TT
      - 0
-     - router 0 violations after the eco stage's route
+     - router 0 violations after the eco stage's route; sign-off drc passes on its 116 drawn windows
      - 31,882 (instances, 58.7%, global routing)
      - r31_mended_rtl_layout.rst
    * - r32
@@ -400,3 +400,14 @@ a failing test.
      - not routed
      - none
      - r32_function_checks.rst
+   * - r33, trial
+     - ``flow/route_fix.tcl`` (committed with its record), outside the flow, on a copy of r31's eco database, 12 threads
+     - repair in place, then detailed routing stopped at its first pass (DRT-1231 on an untouched pin)
+     - r31's and 105 hold buffers
+     - +7.5 (flow's extraction, functional, after 69 swaps to SLVT; -9.9 before)
+     - not read
+     - +9.2 ps (new nets on their placement estimate; -5.4 before)
+     - not routed
+     - not routed
+     - r31's
+     - r33_route_fix_trial.rst

@@ -119,6 +119,11 @@ Open:
   +30.0 ps. The trunk carries its 0.16 um rule (`make check-trunk` passes); the cause of the slower tree is not
   yet diagnosed. Until the block of f340c50 passes, the layout figures above and release 1.0 are of the RTL of
   76b95ef, and the memories' checks carry their 10% derate on no signed-off block.
+- A repair of r31's routed block in place was tried as run r33 (`runs/r33_route_fix_trial.rst`,
+  `flow/route_fix.tcl`, not a stage of the flow). 69 threshold-voltage swaps took functional setup at SS from
+  -9.9 to +7.5 ps on the flow's extraction, which read the same -9.9 ps as sign-off, and 105 hold buffers took
+  hold to +9.2 ps on their placement estimate; the detailed route of the changed nets then stopped at its first
+  pass with DRT-1231 on a pin that the repair had not touched, so no repaired block was written or timed.
 - The eco stage's in-place path cannot keep the route stage's wires once it swaps a cell: the end of the
   incremental global route that it holds open around the swaps removes the detailed wires of every net on a
   swapped cell (r31, and a scratch session on one swap). The stage then counts the loss as a cause and routes the
