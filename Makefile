@@ -135,8 +135,10 @@ $(STAMPS)/route.sha: $(STAMPS)/grt.sha FORCE
 # A first session extracts the routed block into SPEF and writes no database (flow/route_extract.tcl). The repair
 # session reads that SPEF and swaps threshold-voltage twins in place, for setup to ECO_SETUP_MARGIN, for pins within
 # ECO_SLEW_MARGIN (%) of the slew limit and, where setup has room, for hold below ECO_HOLD_FLOOR. The route stage's
-# wires then stay. When setup, hold, slew, capacitance or the gated leaves' clock-pin slew (ECO_CLOCK_SLEW at SS)
-# still miss, the stage adds cells, logs each cause and routes the whole block again from its global routes. That
+# wires stay only when nothing is swapped: in run r31 the end of the incremental global route held open around the
+# swaps removed the wires of every swapped cell's nets, which is a cause below. When setup, hold, slew,
+# capacitance or the gated leaves' clock-pin slew (ECO_CLOCK_SLEW at SS) still miss, or wires were lost, the stage
+# adds cells, logs each cause and routes the whole block again from its global routes. That
 # path splits gated leaves over ECO_SPLIT_SLEW (flow/clock_split.tcl) and repairs to the ECO margins.
 # The floors hold the flow's extraction at SS and FF to sign-off's reading: setup within 2 ps in runs r22 and r23,
 # and hold within 6 ps in r11. Sign-off limits clock-pin slew to 60 ps at TT, which the flow's extraction read 1.11
