@@ -192,8 +192,11 @@ Open:
   folder with nothing else running, synthesis to the tree took 75 minutes (synthesis 8, floorplan 5, global
   placement 20, placement 19, placement repair 4.5, tree 18.5) and global routing 18 minutes in pin access and 8 in
   routing (`runs/r28_release_attempt.rst`). In r29 global routing took 2 h 5 min, 76 minutes of it in timing
-  repair (`runs/r29_r30_grt_whole_spef.rst`). A whole `make signoff` has
-  not been timed from an empty folder on an otherwise idle machine here. The scan shift simulation (30 minutes in
+  repair (`runs/r29_r30_grt_whole_spef.rst`). In r31, from an empty build folder at 14
+  threads (`runs/r31_mended_rtl_layout.rst`): synthesis to the tree 89 minutes, global routing 1 h 14 min,
+  detailed routing 2 h 13 min, the eco stage with new cells 2 h 52 min (2 h 6 min of it the detailed route of the
+  whole block), final report and GDS about 24 minutes, and the sign-off command 70 minutes with the own checks
+  beside it. A whole `make signoff` has not been timed from an empty folder on an otherwise idle machine here. The scan shift simulation (30 minutes in
   r21, 62 in r22, 59 in r24, in Icarus) runs beside the sign-off command.
 
 ## Using the repository
