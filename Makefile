@@ -43,10 +43,13 @@ GRT_INPUTS = $(STAMPS)/cts.sha flow/grt_repair.tcl flow/spef_nets.py flow/fastro
 ROUTE_INPUTS = $(STAMPS)/grt.sha flow/route_gcells.tcl flow/clock_trunk.tcl flow/gcell_grid.tcl flow/wire_rc.tcl
 ECO_INPUTS = $(STAMPS)/route.sha flow/route_extract.tcl flow/route_eco.tcl flow/clock_split.tcl flow/wire_rc.tcl \
 	flow/rdoq.flow.sdc constraints/rdoq.func.sdc flow/fastroute.tcl flow/gcell_grid.tcl
-FINAL_INPUTS = $(STAMPS)/eco.sha flow/wire_rc.tcl
+FIX_INPUTS = $(STAMPS)/eco.sha flow/route_extract.tcl flow/route_fix.tcl flow/route_fix_wires.py \
+	flow/route_fix_route.tcl flow/wire_rc.tcl flow/rdoq.flow.sdc constraints/rdoq.func.sdc flow/fastroute.tcl \
+	flow/gcell_grid.tcl
+FINAL_INPUTS = $(STAMPS)/fix.sha flow/wire_rc.tcl
 CTS_INPUTS = $(STAMPS)/place_repair.sha flow/wire_rc.tcl flow/cts_stage.tcl flow/clock_tree.tcl flow/clock_split.tcl flow/scan_reorder.tcl flow/cts.tcl flow/rdoq.flow.sdc constraints/rdoq.func.sdc
 
-.PHONY: ci-flow synth floorplan global_place place place_repair cts grt route eco final signoff own-checks check-power-sources check-power-sources-bad report-paths ci-place ci-early ci-layout check-flow check-floorplan check-floorplan-bad check-log-bad ci cases-check model-test \
+.PHONY: ci-flow synth floorplan global_place place place_repair cts grt route eco fix final signoff own-checks check-power-sources check-power-sources-bad report-paths ci-place ci-early ci-layout check-flow check-floorplan check-floorplan-bad check-log-bad ci cases-check model-test \
 	clean-flow
 
 synth: $(STAMPS)/synth.sha
@@ -58,6 +61,7 @@ cts: $(STAMPS)/cts.sha
 grt: $(STAMPS)/grt.sha
 route: $(STAMPS)/route.sha
 eco: $(STAMPS)/eco.sha
+fix: $(STAMPS)/fix.sha
 final: $(STAMPS)/final.sha
 
 include mk/gls.mk mk/checks.mk mk/views.mk mk/stack.mk mk/correlate.mk
@@ -156,12 +160,36 @@ $(STAMPS)/eco.sha: $(STAMPS)/route.sha FORCE
 		$(ORFS) $(FITTED_RC) $(ECO_MARGINS) ECO_SPEF=$(ECO_SPEF) \
 			run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_4_route_eco'
 
+# Repair the routed block on its own extraction, without routing it again as a whole
+# The eco stage's whole-block route spends margins that its repair never timed (run r31: setup -9.9 ps at SS and
+# hold -5.4 ps at FF at sign-off). A first session extracts the eco stage's block (flow/route_extract.tcl). The
+# repair session (flow/route_fix.tcl) swaps the LVT cells of paths under FIX_SETUP_MARGIN at SS to SLVT in place,
+# where the cell keeps FIX_HOLD_ROOM of hold slack, buffers (FIX_HOLD_CELL) the register data pins under
+# FIX_HOLD_MARGIN at SS or FF where setup keeps FIX_SETUP_ROOM, places the buffers with every other cell held, gives
+# the changed nets global routes and stores every pin's access points. flow/route_fix_wires.py removes each kept
+# wire whose via on a pin misses that pin's stored points, and flow/route_fix_route.tcl routes the nets without
+# wires in detail on the stored points.
+FIX_MARGINS = FIX_SETUP_MARGIN=10 FIX_HOLD_MARGIN=10 FIX_SETUP_ROOM=44 FIX_HOLD_ROOM=15 \
+	FIX_HOLD_CELL=BUFx2_ASAP7_75t_L
+FIX_SPEF = $(RESULTS)/5_5_route_fix_in.spef
+
+$(STAMPS)/fix.sha: $(STAMPS)/eco.sha FORCE
+	@$(STAGE) --name fix --stamp $@ --inputs $(FIX_INPUTS) --settings $(FIX_MARGINS) \
+		--outputs $(RESULTS)/5_5_route_fix.odb -- \
+		bash -c '$(ORFS) $(FITTED_RC) EXTRACT_ODB=5_4_route_eco.odb EXTRACT_SPEF=$(FIX_SPEF) \
+			run RUN_SCRIPT=$(CURDIR)/flow/route_extract.tcl RUN_LOG_NAME_STEM=5_5_route_extract && \
+		$(ORFS) $(FITTED_RC) $(FIX_MARGINS) FIX_SPEF=$(FIX_SPEF) \
+			run RUN_SCRIPT=$(CURDIR)/flow/route_fix.tcl RUN_LOG_NAME_STEM=5_5_route_fix && \
+		openroad -python -no_splash -exit flow/route_fix_wires.py $(RESULTS)/5_5_route_fix_pa.odb \
+			$(RESULTS)/5_5_route_fix_pre.odb $(REPORTS)/5_5_route_fix_wires.rpt && \
+		$(ORFS) $(FITTED_RC) run RUN_SCRIPT=$(CURDIR)/flow/route_fix_route.tcl RUN_LOG_NAME_STEM=5_5_route_fix_route'
+
 # Write the final database, DEF, netlist and parasitics, then stream the GDS
 # The repaired database stands for the flow's metal fill step, which copies its input on this platform
-$(STAMPS)/final.sha: $(STAMPS)/eco.sha FORCE
+$(STAMPS)/final.sha: $(STAMPS)/fix.sha FORCE
 	@$(STAGE) --name final --stamp $@ --inputs $(FINAL_INPUTS) \
 		--outputs $(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/6_final.gds -- \
-		bash -c 'cp $(RESULTS)/5_4_route_eco.odb $(RESULTS)/6_1_fill.odb && \
+		bash -c 'cp $(RESULTS)/5_5_route_fix.odb $(RESULTS)/6_1_fill.odb && \
 		$(ORFS) $(FITTED_RC) do-6_1_fill.sdc do-6_final.sdc do-6_report && $(ORFS) do-gds'
 
 FORCE:

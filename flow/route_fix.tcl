@@ -1,11 +1,10 @@
-# rdoq setup and hold repair on the routed block, after the eco stage
-# Not a stage of the flow: make and CI do not run it. Trial run r33 ran it on run r31's routed block, and its
-# detailed route stopped with DRT-1231 on a pin that the repair had not touched.
+# rdoq setup and hold repair on the routed block, after the eco stage (the fix stage's repair session)
 # The eco stage repairs on the placement estimate of the nets that it changes, then routes the whole block again,
-# so its hold margin is spent on routes that it never timed. This stage times the eco stage's routed block on its
+# so its hold margin is spent on routes that it never timed. This session times the eco stage's routed block on its
 # own extraction, swaps the LVT cells of paths under FIX_SETUP_MARGIN at SS to SLVT in place, buffers the data pins
 # of the hold endpoints under FIX_HOLD_MARGIN at either corner where setup has room, places the buffers with every
-# other cell held, and routes only the nets that the buffers changed.
+# other cell held, gives the nets that the buffers changed global routes, and stores every pin's access points for
+# the detailed route (flow/route_fix_wires.py, flow/route_fix_route.tcl).
 source $::env(SCRIPTS_DIR)/load.tcl
 
 load_design 5_4_route_eco.odb 3_place.sdc
@@ -190,27 +189,13 @@ foreach net [$block getNets] {
 }
 puts "route_fix: $unrouted nets without wires to route in detail"
 
-set drc_report $::env(REPORTS_DIR)/5_5_route_fix_drc.rpt
-file delete -force $drc_report
-detailed_route -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/maze_fix.log -droute_end_iter 64 \
-  -verbose 1 -drc_report_iter_step 5
-if {![design_is_routed]} {
-  error "route_fix: nets are left unrouted"
+# Access points for every pin, computed once on the repaired placement and stored in the database
+# The detailed route reads them back (-no_pin_access, flow/route_fix_route.tcl), after flow/route_fix_wires.py has
+# removed each kept wire that ends on a pin away from them. Computing them again in the route session, after the
+# buffers were placed, gave one untouched pin a set of points that its kept via did not meet (trial r33, DRT-1231).
+pin_access
+if {[llength [$block getAccessPoints]] == 0} {
+  error "route_fix: pin access stored no access points"
 }
-if {![file exists $drc_report]} {
-  error "route_fix: the detailed router wrote no violation report ($drc_report)"
-}
-set channel [open $drc_report]
-set violations [regexp -all -line {^\s*violation type} [read $channel]]
-close $channel
-puts "route_fix: $violations routing violations left"
-if {$violations > 0} {
-  error "route_fix: the detailed router left $violations violations ($drc_report)"
-}
-check_antennas -report_file $::env(REPORTS_DIR)/5_5_route_fix_antennas.log
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-write_db $::env(RESULTS_DIR)/5_5_route_fix.odb
+write_db $::env(RESULTS_DIR)/5_5_route_fix_pa.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_5_route_fix.sdc
