@@ -49,7 +49,7 @@ FIX_INPUTS = $(STAMPS)/eco.sha flow/route_extract.tcl flow/route_fix.tcl flow/ro
 FINAL_INPUTS = $(STAMPS)/fix.sha flow/wire_rc.tcl
 CTS_INPUTS = $(STAMPS)/place_repair.sha flow/wire_rc.tcl flow/cts_stage.tcl flow/clock_tree.tcl flow/clock_split.tcl flow/scan_reorder.tcl flow/cts.tcl flow/rdoq.flow.sdc constraints/rdoq.func.sdc
 
-.PHONY: ci-flow synth floorplan global_place place place_repair cts grt route eco fix final signoff own-checks check-power-sources check-power-sources-bad report-paths ci-place ci-early ci-layout check-flow check-floorplan check-floorplan-bad check-log-bad ci cases-check model-test \
+.PHONY: ci-flow synth floorplan global_place place place_repair cts grt route eco fix check-fix-wires-bad final signoff own-checks check-power-sources check-power-sources-bad report-paths ci-place ci-early ci-layout check-flow check-floorplan check-floorplan-bad check-log-bad ci cases-check model-test \
 	clean-flow
 
 synth: $(STAMPS)/synth.sha
@@ -183,6 +183,18 @@ $(STAMPS)/fix.sha: $(STAMPS)/eco.sha FORCE
 		openroad -python -no_splash -exit flow/route_fix_wires.py $(RESULTS)/5_5_route_fix_pa.odb \
 			$(RESULTS)/5_5_route_fix_pre.odb $(REPORTS)/5_5_route_fix_wires.rpt && \
 		$(ORFS) $(FITTED_RC) run RUN_SCRIPT=$(CURDIR)/flow/route_fix_route.tcl RUN_LOG_NAME_STEM=5_5_route_fix_route'
+
+# The fix stage's wire check rejects a bad input: a register of the eco stage's block moved 8 database units north
+# with its wires kept must lose them, and no other net may
+FIX_BAD_ODB ?= $(RESULTS)/5_4_route_eco.odb
+FIX_BAD = $(BUILD)/fix_wires_bad
+check-fix-wires-bad:
+	@mkdir -p $(FIX_BAD)
+	openroad -python -no_splash -exit flow/route_fix_wires_bad.py move $(FIX_BAD_ODB) $(FIX_BAD)/moved.odb \
+		$(FIX_BAD)/nets.txt
+	openroad -python -no_splash -exit flow/route_fix_wires.py $(FIX_BAD)/moved.odb $(FIX_BAD)/out.odb \
+		$(FIX_BAD)/report.txt
+	$(PYTHON) flow/route_fix_wires_bad.py judge $(FIX_BAD)/nets.txt $(FIX_BAD)/report.txt
 
 # Write the final database, DEF, netlist and parasitics, then stream the GDS
 # The repaired database stands for the flow's metal fill step, which copies its input on this platform
