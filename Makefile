@@ -166,9 +166,9 @@ $(STAMPS)/eco.sha: $(STAMPS)/route.sha FORCE
 # repair session (flow/route_fix.tcl) swaps the LVT cells of paths under FIX_SETUP_MARGIN at SS to SLVT in place,
 # where the cell keeps FIX_HOLD_ROOM of hold slack, buffers (FIX_HOLD_CELL) the register data pins under
 # FIX_HOLD_MARGIN at SS or FF where setup keeps FIX_SETUP_ROOM, places the buffers with every other cell held, gives
-# the changed nets global routes and stores every pin's access points. flow/route_fix_wires.py removes each kept
-# wire whose via on a pin misses that pin's stored points, and flow/route_fix_route.tcl routes the nets without
-# wires in detail on the stored points.
+# the changed nets global routes and stores every pin's access points. flow/route_fix_wires.py removes the wires of
+# each net that meets a pin away from that pin's stored points, on which the detailed router stops (DRT-1231), and
+# flow/route_fix_route.tcl routes the nets without wires in detail on the stored points.
 FIX_MARGINS = FIX_SETUP_MARGIN=10 FIX_HOLD_MARGIN=10 FIX_SETUP_ROOM=44 FIX_HOLD_ROOM=15 \
 	FIX_HOLD_CELL=BUFx2_ASAP7_75t_L
 FIX_SPEF = $(RESULTS)/5_5_route_fix_in.spef

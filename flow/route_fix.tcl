@@ -190,9 +190,8 @@ foreach net [$block getNets] {
 puts "route_fix: $unrouted nets without wires to route in detail"
 
 # Access points for every pin, computed once on the repaired placement and stored in the database
-# The detailed route reads them back (-no_pin_access, flow/route_fix_route.tcl), after flow/route_fix_wires.py has
-# removed each kept wire that ends on a pin away from them. Computing them again in the route session, after the
-# buffers were placed, gave one untouched pin a set of points that its kept via did not meet (trial r33, DRT-1231).
+# flow/route_fix_wires.py checks the kept wires against these points, and the detailed route reads the same points
+# back (-no_pin_access, flow/route_fix_route.tcl) instead of spending some 17 minutes computing them again.
 pin_access
 if {[llength [$block getAccessPoints]] == 0} {
   error "route_fix: pin access stored no access points"

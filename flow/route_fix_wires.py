@@ -1,13 +1,14 @@
-# rdoq: remove the kept wires that end on a pin away from its access point, before the repair's detailed route
+# rdoq: remove the kept wires that meet a pin away from its access points, before the fix stage's detailed route
 #
 # Runs in OpenROAD's Python (openroad -python) between flow/route_fix.tcl and flow/route_fix_route.tcl.
-# The detailed router starts a kept wire from the via that it finds on a pin and looks for that pin's access points
-# in the same routing window. In trial r33 it computed the access points again after the repair had placed its
-# buffers, found none for one untouched register's scan-enable pin in the window of the pin's kept via, and stopped
-# (DRT-1231). The repair session now computes the access points once, after placement, and stores them in the
-# database; the route reads them back (-no_pin_access). This script removes the wires of every net with a via on a
-# pin that is not at one of that pin's access points, so that each kept wire meets a stored point and the
-# router routes the rest from the global routes.
+# The detailed router takes a pin that a kept wire meets inside a routing window (a via or a path's end on one of
+# the pin's shapes) only together with an access point of that pin inside the same window, and stops otherwise
+# (DRT-1231). The scan-enable pin of a scan register has an M1 and an M2 shape about 1 um long; the route stage
+# left an M2 path ending on the M2 shape 1 um from the pin's access points, and the first pass of the incremental
+# route stopped there in trial r33 and again in the first attempt of run r34, with the access points computed in
+# the route session and stored from the repair session alike. This script removes the wires of every net that
+# meets one of its pins at a point that is not one of that pin's access points (those that flow/route_fix.tcl
+# stored in the database), so that the router routes those nets again from their global routes.
 #
 # Usage: openroad -python -exit route_fix_wires.py IN.odb OUT.odb REPORT
 import ctypes
@@ -95,11 +96,12 @@ def main():
 
     catalogue = Catalogue(block)
     decoder = odb.dbWireDecoder()
+    path_ops = (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT)
     point_ops = (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT)
     via_ops = (odb.dbWireDecoder.VIA, odb.dbWireDecoder.TECH_VIA)
 
     checked_nets = 0
-    pin_vias = 0
+    pin_contacts = 0
     at_access = 0
     flagged = []
     for net in block.getNets():
@@ -121,34 +123,44 @@ def main():
                     shapes.append((layer.getName(), placed(inst, box), iterm))
         if not shapes:
             continue
-        bad = False
+        # Where the wire meets a pin: each vertex of a path on its layer, and each via on both of its layers
+        contacts = []
         decoder.begin(wire)
+        layer = None
         last = None
         op = decoder.next()
         while op != odb.dbWireDecoder.END_DECODE:
-            if op in point_ops:
+            if op in path_ops:
+                layer = decoder.getLayer().getName()
+            elif op in point_ops:
                 last = decoder.getPoint()
+                contacts.append((layer, last[0], last[1]))
             elif op in via_ops:
-                if op == odb.dbWireDecoder.TECH_VIA:
-                    bottom = decoder.getTechVia().getBottomLayer()
-                else:
-                    bottom = decoder.getVia().getBottomLayer()
+                via = decoder.getTechVia() if op == odb.dbWireDecoder.TECH_VIA else decoder.getVia()
                 if last is None:
                     raise SystemExit(f"route_fix_wires: a via without a point on net {net.getName()}")
-                x, y = last[0], last[1]
-                for layer, rect, iterm in shapes:
-                    if layer != bottom.getName() or not rect.intersects(odb.Point(x, y)):
-                        continue
-                    pin_vias += 1
-                    inst = iterm.getInst()
-                    ix, iy = inst.getLocation()
-                    points = [(ix + ap.getPoint()[0], iy + ap.getPoint()[1])
-                              for ap in catalogue.points(inst, iterm) if ap.getLayer().getName() == layer]
-                    if (x, y) in points:
-                        at_access += 1
-                    else:
-                        bad = True
+                bottom = via.getBottomLayer().getName()
+                top = via.getTopLayer().getName()
+                contacts.append((bottom, last[0], last[1]))
+                contacts.append((top, last[0], last[1]))
+                layer = top if layer == bottom else bottom
             op = decoder.next()
+        # The router takes a pin that a kept wire meets in a routing window only with an access point of that pin
+        # in the same window, so each contact on a pin must lie on one of the pin's access points (any layer)
+        bad = False
+        for contact in set(contacts):
+            name, x, y = contact
+            for shape_layer, rect, iterm in shapes:
+                if shape_layer != name or not rect.intersects(odb.Point(x, y)):
+                    continue
+                pin_contacts += 1
+                inst = iterm.getInst()
+                ix, iy = inst.getLocation()
+                points = {(ix + ap.getPoint()[0], iy + ap.getPoint()[1]) for ap in catalogue.points(inst, iterm)}
+                if (x, y) in points:
+                    at_access += 1
+                else:
+                    bad = True
         if bad:
             flagged.append(net)
 
@@ -158,12 +170,12 @@ def main():
     odb.write_db(db, out_odb)
     with open(report, "w") as channel:
         channel.write(f"nets with wires checked: {checked_nets}\n")
-        channel.write(f"vias on instance pins: {pin_vias}\n")
-        channel.write(f"vias at an access point of their pin: {at_access}\n")
+        channel.write(f"wire contacts on instance pins: {pin_contacts}\n")
+        channel.write(f"contacts at an access point of their pin: {at_access}\n")
         channel.write(f"nets whose wires were removed: {len(names)}\n")
         for name in names:
             channel.write(f"  {name}\n")
-    print(f"route_fix_wires: {checked_nets} nets with wires, {pin_vias} vias on pins, {at_access} at an "
+    print(f"route_fix_wires: {checked_nets} nets with wires, {pin_contacts} contacts on pins, {at_access} at an "
           f"access point, {len(names)} nets' wires removed")
 
 
