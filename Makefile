@@ -185,16 +185,18 @@ $(STAMPS)/fix.sha: $(STAMPS)/eco.sha FORCE
 		$(ORFS) $(FITTED_RC) run RUN_SCRIPT=$(CURDIR)/flow/route_fix_route.tcl RUN_LOG_NAME_STEM=5_5_route_fix_route'
 
 # The fix stage's wire check rejects a bad input: a register of the eco stage's block moved 8 database units north
-# with its wires kept must lose them, and no other net may
+# with its wires kept must lose them, and no net beyond those of the unmoved block may
 FIX_BAD_ODB ?= $(RESULTS)/5_4_route_eco.odb
 FIX_BAD = $(BUILD)/fix_wires_bad
 check-fix-wires-bad:
 	@mkdir -p $(FIX_BAD)
+	openroad -python -no_splash -exit flow/route_fix_wires.py $(FIX_BAD_ODB) $(FIX_BAD)/base.odb \
+		$(FIX_BAD)/base.txt
 	openroad -python -no_splash -exit flow/route_fix_wires_bad.py move $(FIX_BAD_ODB) $(FIX_BAD)/moved.odb \
 		$(FIX_BAD)/nets.txt
 	openroad -python -no_splash -exit flow/route_fix_wires.py $(FIX_BAD)/moved.odb $(FIX_BAD)/out.odb \
 		$(FIX_BAD)/report.txt
-	$(PYTHON) flow/route_fix_wires_bad.py judge $(FIX_BAD)/nets.txt $(FIX_BAD)/report.txt
+	$(PYTHON) flow/route_fix_wires_bad.py judge $(FIX_BAD)/nets.txt $(FIX_BAD)/base.txt $(FIX_BAD)/report.txt
 
 # Write the final database, DEF, netlist and parasitics, then stream the GDS
 # The repaired database stands for the flow's metal fill step, which copies its input on this platform

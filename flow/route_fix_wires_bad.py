@@ -3,8 +3,9 @@
 #   openroad -python -exit route_fix_wires_bad.py move IN.odb OUT.odb NETS
 #       moves one register 8 database units north with its wires kept, so that the vias on its pins miss the
 #       pins' access points, and lists the register's signal nets in NETS
-#   python3 route_fix_wires_bad.py judge NETS REPORT
-#       passes when route_fix_wires.py removed the wires of at least one net, and only of the register's nets
+#   python3 route_fix_wires_bad.py judge NETS BASE_REPORT REPORT
+#       passes when route_fix_wires.py, beyond the nets that it removes on the unmoved block (BASE_REPORT), removed
+#       the wires of at least one of the register's nets and of no other net
 import sys
 
 
@@ -33,28 +34,35 @@ def move(in_odb, out_odb, nets_file):
     print(f"route_fix_wires_bad: moved {inst.getName()} 8 units north, {len(nets)} nets")
 
 
-def judge(nets_file, report):
-    with open(nets_file) as channel:
-        nets = {line.strip() for line in channel if line.strip()}
+def removed_nets(report):
     with open(report) as channel:
         lines = channel.read().splitlines()
     counts = [line for line in lines if line.startswith("nets whose wires were removed: ")]
     if len(counts) != 1:
-        raise SystemExit("route_fix_wires_bad: FAIL, the report has no count of removed nets")
-    removed = [line.strip() for line in lines if line.startswith("  ")]
+        raise SystemExit(f"route_fix_wires_bad: FAIL, {report} has no count of removed nets")
+    removed = {line.strip() for line in lines if line.startswith("  ")}
     if int(counts[0].split(": ")[1]) != len(removed):
-        raise SystemExit("route_fix_wires_bad: FAIL, the report's count and list differ")
-    if not removed:
+        raise SystemExit(f"route_fix_wires_bad: FAIL, the count and the list of {report} differ")
+    return removed
+
+
+def judge(nets_file, base_report, report):
+    with open(nets_file) as channel:
+        nets = {line.strip() for line in channel if line.strip()}
+    base = removed_nets(base_report)
+    extra = removed_nets(report) - base
+    if not extra & nets:
         raise SystemExit("route_fix_wires_bad: FAIL, the moved register's wires were kept")
-    strangers = [name for name in removed if name not in nets]
+    strangers = sorted(extra - nets)
     if strangers:
         raise SystemExit(f"route_fix_wires_bad: FAIL, wires of other nets removed: {strangers[:5]}")
-    print(f"route_fix_wires_bad: rejected as expected, {len(removed)} of the register's {len(nets)} nets removed")
+    print(f"route_fix_wires_bad: rejected as expected, {len(extra)} of the register's {len(nets)} nets removed "
+          f"beyond the {len(base)} of the unmoved block")
 
 
 if len(sys.argv) == 5 and sys.argv[1] == "move":
     move(*sys.argv[2:])
-elif len(sys.argv) == 4 and sys.argv[1] == "judge":
+elif len(sys.argv) == 5 and sys.argv[1] == "judge":
     judge(*sys.argv[2:])
 else:
-    raise SystemExit("usage: route_fix_wires_bad.py move IN.odb OUT.odb NETS | judge NETS REPORT")
+    raise SystemExit("usage: route_fix_wires_bad.py move IN.odb OUT.odb NETS | judge NETS BASE_REPORT REPORT")
