@@ -4,8 +4,9 @@ Runs
 Each row is one run of the flow on the full design. WNS and TNS are setup figures at the slow corner (SS) in
 functional mode, from the flow's own report at the stage reached: with placement parasitics and ideal clocks up
 to placement repair, with propagated clocks after the tree, and with global-route parasitics at global routing, and from the sign-off command with extracted parasitics once
-routed. ``runs/signoff.csv`` holds the main figures of the release run r24, the signed-off block (identical to r22's;
-run r23's block failed, and its figures are in its record); it is written by ``signoff run --record``.
+routed. ``runs/signoff.csv`` holds the main figures of run r34, the block of the present RTL that passes the sign-off
+command; it is written by ``signoff run --record`` (release run r24's figures are in its record and in the file's
+history).
 Hold is not timed before the clock tree. A record of each run that decided something is in this folder.
 
 The RTL was frozen at commit 76b95ef, and runs r05 to r30 use it. Commit f340c50 mends three faults that failing
@@ -411,3 +412,14 @@ a failing test.
      - not routed
      - r31's
      - r33_route_fix_trial.rst
+   * - r34
+     - f340c50's RTL; r31's build folder up to the eco stage, the fix stage at 96210bb (a first attempt at fd88b64 stopped with DRT-1231), final and ``make signoff`` at 96210bb, 12 and 14 threads
+     - sign-off: ``SIGNOFF PASS`` (28 passed); own check-clock fails (r31's tree)
+     - 137,496 placed cells (69 swaps to SLVT and 105 hold buffers on r31's)
+     - +9.2 at SS (sign-off); TT +92.0, FF +130.6
+     - 0
+     - +6.9 ps at FF (sign-off); +33.1 at SS, +19.1 at TT
+     - 0
+     - router 0 violations after the fix stage's route of 246 nets; sign-off drc passes
+     - 21,960.4 (cells)
+     - r34_fix_stage.rst

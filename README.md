@@ -5,62 +5,57 @@ Oland-RDOQ is the transform-skip rate-distortion quantizer of a VVC encoder, har
 each coefficient's level against a rate table captured per coding unit, and returns each block's rate, distortion
 and cost to the mode decision, which emits or drops the levels. Twelve instances are abutted in two columns of six.
 
-![Routed block of the release run r24](runs/layout.png)
+![Routed block of run r34](runs/r34_layout.png)
 
-The picture shows the routed block of the release run r24 (made from run r22's database, which is byte for byte
-r24's; the picture of r24's differs in no pixel): the six stores in two columns with their pins facing the central
-band, the rate-table register files at the center, the placement density of the cells in color and the M4 and M7
-shapes, with the chain band's M7 straps running north to south between the columns. The routed clock of the same
-block is in `runs/r22_clock.png` (runs r21's and r18's in `runs/r21_clock.png` and `runs/r18_clock.png`; run r23's wide-rule trunk, which was not signed off, in `runs/r23_clock.png`).
+The picture shows the routed block of run r34, the block of the present RTL that passes the sign-off command: the
+six stores in two columns with their pins facing the central band, the rate-table register files at the center,
+the placement density of the cells in color and the M4 and M7 shapes, with the chain band's M7 straps running north
+to south between the columns. Release 1.0's block (run r24) is in `runs/layout.png`, and routed clocks of earlier
+runs in `runs/r22_clock.png`, `runs/r21_clock.png`, `runs/r18_clock.png` and `runs/r23_clock.png`.
 
 ## Targets and results
 
-The layout figures below come from the RTL of commit 76b95ef and from the run named in each row (`runs/`). Commit
-f340c50 changed the RTL for three faults and put the memories' derate on their setup and hold checks (see Status).
-The block of that RTL and those constraints was built in run r31 and failed sign-off (setup at SS -9.9 ps on 13
-endpoints, hold at FF -5.4 ps on three) and the project's clock check (see Open), so the layout rows are still
-those of release 1.0's block. The function rows (bench, coverage, mutants, throughput) are of the present RTL. The release run r24
-(`runs/r24_release_run.rst`) built the block from an empty build folder in a fresh clone at 14 threads, as three make commands on that one build folder, because the stages' times added up, with other runs
-beside them, to more than a working session: synthesis to global routing at commit a8498e1, detailed routing at 1ef5577, and
-`make signoff NUM_CORES=14 SIGNOFF_JOBS=8 OWN_JOBS=4 SIGNOFF_ARGS=--record` at commit 7c0c70c for the eco and final
-stages, the views, the sign-off command and the own checks; each command kept the stages before it because their
-inputs were unchanged, and no commit in between changes those stages' inputs. The release is commit 7c0c70c (see
-Releases below). r24's placement, tree, routed, eco and final databases are byte for byte those of runs r20 and r22, and
-its `runs/signoff.csv` is r22's. The sign-off command ended
+The layout figures below come from run r34 (`runs/r34_fix_stage.rst`), unless a row names another run: the RTL and
+constraints of commit f340c50 (three RTL faults mended, the memories' derate on their setup and hold checks; see
+Status), built from an empty build folder in a fresh clone through the eco stage in run r31
+(`runs/r31_mended_rtl_layout.rst`), then the fix stage, the final stage, the sign-off command and the own checks at
+commit 96210bb, on r31's build folder, whose stage stamps matched their inputs. The sign-off command ended
 **`SIGNOFF PASS rdoq: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`**. Setup, hold,
-slew, capacitance and clock-pin slew pass at every corner, and DRC, LVS, equivalence, IR drop and the gate-level
-runs pass. One target of the requirements is still missed, by the project's own check: the clock insertion delay
-at SS, 387.9 ps against 350 (`own:check-clock` on the pending list), so `make signoff` ends in error on the own
-checks. Every other own check passes.
+slew, capacitance, clock-pin slew and port skew pass at every corner, and DRC, LVS, equivalence, IR drop and the
+gate-level runs pass. The clock targets of the requirements are missed, by the project's own check: insertion
+408.1 ps at SS against 350, skew 93.0 ps against 80 and one port register +28.0 ps from the mean against 25
+(`own:check-clock` on the pending list), so `make signoff` ends in error on the own checks and the block is not
+fully signed off. Every other own check passes. The function rows (bench, coverage, mutants, throughput) are of the
+present RTL. Release 1.0's figures (RTL of 76b95ef, run r24) are in `runs/r24_release_run.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Compute clock, setup at SS | 841.75 ps | met: WNS +4.4 ps (`u_sched.select_same` to `u_sched.look_table[1]`); TT +93.3 ps, FF +132.7 ps | r24 |
-| Hold | 0 ps at every corner | met: +28.2 ps at SS, +14.4 ps at TT, +2.6 ps at FF (a scan-input path of the neighbor state) | r24 |
-| Register clock | 4.0 ns | met (no failing reg_clk path in sign-off's slack check) | r24 |
-| Uncertainty and derates | 25 ps setup, 8 ps hold, 5% OCV; memories 10% | in both SDCs; sign-off sdc passes; the memories' 10% on their delays in r24, and from commit f340c50 on their setup and hold checks too | r24 |
-| Port budgets (md, chain, register port) | 547, 295 (521.75 outside), 1,700 ps | met: worst chain path inside 218.8 ps at SS (job_s_data[135]) | `make check-chain-paths`, r24 |
-| Clock insertion, skew and port registers | 350 ps, 80 ps, 25 ps | missed at SS: insertion 387.9 ps; skew 75.0 ps and port register -22.1 ps met; FF met: 296.6, 67.7, +20.9 ps | `make check-clock`, r24 |
-| Clock-pin slew and port skew (sign-off) | 60 ps at TT, 5% of the period | met: 53.8 ps, none of 29,934 register clock pins over; port skew 22.1 ps at SS | r24 |
-| Slew and capacitance | Liberty limits | met: worst slew 308 ps of 320 at SS, capacitance 19.36 fF of 23.04 at FF | r24 |
-| SLVT share | at most 32% of cells | 3.8% of the logic cells | `make check-slvt`, r24 |
-| Starting utilization | 54% | 54.05% | `make check-utilization`, r24 |
+| Compute clock, setup at SS | 841.75 ps | met: WNS +9.2 ps (`md_sel[2]` to `u_emit.decision_sel_q[2]`); TT +92.0 ps, FF +130.6 ps | r34 |
+| Hold | 0 ps at every corner | met: +33.1 ps at SS, +19.1 ps at TT, +6.9 ps at FF (the scan input of `u_store1.write_data_q[46]`) | r34 |
+| Register clock | 4.0 ns | met (no failing reg_clk path in sign-off's slack check) | r34 |
+| Uncertainty and derates | 25 ps setup, 8 ps hold, 5% OCV; memories 10% | in both SDCs; sign-off sdc passes; the memories' 10% on their delays and on their setup and hold checks | r34 |
+| Port budgets (md, chain, register port) | 547, 295 (521.75 outside), 1,700 ps | met: worst chain path inside 229.5 ps at SS (job_s_data[135]) | `make check-chain-paths`, r34 |
+| Clock insertion, skew and port registers | 350 ps, 80 ps, 25 ps | missed at SS: insertion 408.1 ps, skew 93.0 ps, port register `u_chain.tap_data[222]` +28.0 ps; at FF insertion 316.9 ps and skew 79.9 ps met, the port register +30.0 ps missed (release 1.0's block, r24: 387.9 ps at SS, the rest met) | `make check-clock`, r34 |
+| Clock-pin slew and port skew (sign-off) | 60 ps at TT, 5% of the period | met: 57.3 ps, none of 29,928 register clock pins over; port skew 28.0 ps at SS, 30.0 ps at FF (limit 42.1) | r34 |
+| Slew and capacitance | Liberty limits | met: worst slew 306.4 ps of 320 at SS, capacitance 20.42 fF of 23.04 at FF | r34 |
+| SLVT share | at most 32% of cells | 3.4% of the logic cells | `make check-slvt`, r34 |
+| Starting utilization | 54% | 53.92% | `make check-utilization`, r34 |
 | Aspect ratio | 1.5:1, long edges north and south | 1.50 | r05 |
-| Die area | at most 55,400 um2, the frozen netlist at 54% | 55,387.4 um2 | r24 |
-| Chained pins | same layer and x north and south | 430 pairs on M5, none mismatched | `make check-pins`, r24 |
-| Routing layers | M1 to M7 | signals on M2 to M7, nothing on M8 or M9; router checker 0 violations | r24 |
-| DRC | no class of error beyond a stock block's | met on the deck's windows; the GDS holds every wire, via and pin of the database | r24 |
-| Static IR drop | 3%, fed at the assumed M8 crossings | 2.05% | r24 |
-| Equivalence of the final netlist | equal to the RTL | proved (sign-off rtl and equiv) | r24 |
-| Timing views | within 10 ps of full-instance timing | met: late and early views of each corner within 3.68 ps at SS, 3.14 at TT, 2.92 at FF (late clock-to-output of md_valid); early clock-to-output within 3.23 ps | `make check-liberty`, r24 |
-| Two-instance stack | every seam path meets setup and hold at SS and FF | met: worst setup 366.3 ps at SS, worst hold 22.0 ps at FF, with 30 ps between the instances' clk pins | `make check-stack`, r24 |
+| Die area | at most 55,400 um2, the frozen netlist at 54% | 55,387.4 um2 | r34 |
+| Chained pins | same layer and x north and south | 430 pairs on M5, none mismatched | `make check-pins`, r34 |
+| Routing layers | M1 to M7 | signals on M2 to M7, nothing on M8 or M9; router checker 0 violations | r34 |
+| DRC | no class of error beyond a stock block's | met on the deck's windows; the GDS holds every wire, via and pin of the database | r34 |
+| Static IR drop | 3%, fed at the assumed M8 crossings | 2.06% | r34 |
+| Equivalence of the final netlist | equal to the RTL | proved (sign-off rtl and equiv) | r34 |
+| Timing views | within 10 ps of full-instance timing | met: late and early views of each corner within 2.86 ps at SS (late clock-to-output of md_abort), 2.42 at TT, 2.28 at FF | `make check-liberty`, r34 |
+| Two-instance stack | every seam path meets setup and hold at SS and FF | met: worst setup 371.8 ps at SS, worst hold 23.5 ps at FF, with 30 ps between the instances' clk pins | `make check-stack`, r34 |
 | Throughput | block_cycles x lanes <= 2,048 | 704 x 2 = 1,408; small blocks 0.697 coefficients a lane a cycle | r32 |
 | Bench | every run passes | all twelve runs pass | r32 |
 | Coverage | 90% of lines and branches | 100% of lines (1,575) and branches (474) | r32 |
 | Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | r32 |
-| Power | recorded | 109.2 mW at SS on the sustained workload (clock 18.4, memories 54.0) | r24 |
-| Cells | 121,000 planned (the first synthesis at LANES=2 gave 120,886; the estimate of about 50,000 left out the per-slot prefetch tables, the 64 job records and the pipelining) | 120,687 after synthesis, 131,628 placed cells at LANES=2 (129,649 before the eco stage's repair) (146,981 after synthesis at LANES=4 in r01) | r24, r01 |
-| Scan chains | 8, 0 to 6 on clk, 7 on reg_clk | 8 chains of 29,934 flops; shift simulation passes on the final netlist | r24 |
+| Power | recorded | 107.4 mW at SS on the sustained workload (clock 16.0, memories 54.0) | r34 |
+| Cells | 121,000 planned (the first synthesis at LANES=2 gave 120,886; the estimate of about 50,000 left out the per-slot prefetch tables, the 64 job records and the pipelining) | 120,006 after synthesis, 137,496 placed cells at LANES=2 (146,981 after synthesis at LANES=4 in r01) | r34, r01 |
+| Scan chains | 8, 0 to 6 on clk, 7 on reg_clk | 8 chains of 29,928 flops; shift simulation passes on the final netlist | r34 |
 
 Figures that rest on the memories' typical-only timing views are estimates: every path into or out of a store
 or register file, at every corner.
@@ -73,10 +68,11 @@ Each release is named by its commit; the repository holds no tags.
 |---|---|---|---|---|
 | 1.0 | 7c0c70c | r24 | SIGNOFF PASS rdoq, 28 passed | clock insertion at SS, 387.9 ps against 350 (`own:check-clock`) |
 
-Release 1.1, which is to sign off the RTL of commit f340c50 and meet the insertion target, has not been made. Its
-run r31, begun from an empty build folder, ended with `SIGNOFF FAIL` on slack (setup at SS, hold at FF) and missed the clock
-insertion, skew and port-register targets (see Open). The earlier attempt r28, on the RTL of 76b95ef, was stopped
-in global routing (`runs/r28_release_attempt.rst`).
+Release 1.1, which is to sign off the RTL of commit f340c50 and meet the clock targets, has not been made. Run
+r31, begun from an empty build folder, ended with `SIGNOFF FAIL` on slack; run r34 repaired r31's routed block with
+the fix stage and passes the sign-off command, and it misses the clock insertion, skew and port-register targets
+(see Open). The earlier attempt r28, on the RTL of 76b95ef, was stopped in global routing
+(`runs/r28_release_attempt.rst`).
 
 ## Status
 
@@ -93,43 +89,45 @@ branch coverage; constraints for the functional and shift modes; the flow to GDS
 stages (scan insertion and stitching, timing-driven global placement, chain output registers at their pins,
 scripted clock tree with its upper nets on M6 and M7, wire values fitted to extraction, global routing with
 repair margins, detailed routing on doubled gcells with a guard on the DC clock gates, fill, the repair after
-routing with the split of the slowest gated leaf clock nets, final report and GDS); the sign-off command's verdict,
-SIGNOFF PASS with nothing pending under it (release run r24): setup, hold, slew and capacitance at every corner, clock-pin slew
-and port skew, DRC on the deck's windows and LVS by tracing, equivalence, IR drop, power and the gate-level runs;
-the clock tree's skew and port-register targets at SS and FF and its insertion at FF (r24); the chain-path budgets
-(r24); the hand-off views, late and early at SS, TT and FF (`make views`), within 10 ps of full-instance timing
-(r24); the two-instance stack check (r24); the power feed points at the assumed M8 crossings; the project's own
+routing with the split of the slowest gated leaf clock nets, the repair of the routed block in place, final report
+and GDS); the sign-off command's verdict, SIGNOFF PASS with nothing pending under it, for the present RTL (run r34)
+as for release 1.0's (release run r24): setup, hold, slew and capacitance at every corner, clock-pin slew and port
+skew, DRC on the deck's windows and LVS by tracing, equivalence, IR drop, power and the gate-level runs; the chain-path
+budgets (r34, r24); the hand-off views, late and early at SS, TT and FF (`make views`), within 10 ps of full-instance
+timing (r34, r24); the two-instance stack check (r34, r24); on release 1.0's block only, the clock tree's skew and
+port-register targets at SS and FF and its insertion at FF (r24); the power feed points at the assumed M8 crossings; the project's own
 sign-off checks, each seen to reject a bad input; `make signoff`, which rebuilds to GDS and runs the sign-off
 command and the own checks; CI (`make ci`); release 1.0 (commit 7c0c70c, run r24).
 
 Open:
 
-- The block of the present RTL and constraints (commit f340c50) is not signed off. Run r31
-  (`runs/r31_mended_rtl_layout.rst`), one `make signoff` from an empty build folder in a fresh clone, taken up
-  again at the eco stage after three mends of that stage (commits 4e73c59, cf8bf4b and 6e9f2ee) and one change
-  (3c8d293), routed clean twice and ended with
-  **`SIGNOFF FAIL`** on slack alone. Setup at SS is -9.9 ps on 13 endpoints, all from `u_sched.residual_store[2]`
-  through a 129-load placement buffer (`place13632`) to `u_sched.step_residual`; hold at FF is -5.4 ps on three
-  endpoints, the worst the scan input of `u_store1.write_data_q[46]`. Setup at TT (+94.9 ps) and FF, and hold at
-  SS (+29.8 ps) and TT (+12.4 ps) pass, and so do the command's 27 other sections (DRC, LVS, equivalence, IR
-  drop, gate-level runs among them). The eco stage repaired setup to its 8 ps margin and hold to its 12 ps
-  margin, hold on the placement estimate of the nets that it changed, and then routed the whole block again,
-  which took those margins. Of the own checks only the clock check fails, at both corners: insertion 408.1 ps at
-  SS (350), skew 93.0 ps (80) and a port register +28.0 ps from the mean (25), and at FF the port register at
-  +30.0 ps. The trunk carries its 0.16 um rule (`make check-trunk` passes); the cause of the slower tree is not
-  yet diagnosed. Until the block of f340c50 passes, the layout figures above and release 1.0 are of the RTL of
-  76b95ef, and the memories' checks carry their 10% derate on no signed-off block.
-- A repair of r31's routed block in place was tried as run r33 (`runs/r33_route_fix_trial.rst`,
-  `flow/route_fix.tcl`, not a stage of the flow). 69 threshold-voltage swaps took functional setup at SS from
-  -9.9 to +7.5 ps on the flow's extraction, which read the same -9.9 ps as sign-off, and 105 hold buffers took
-  hold to +9.2 ps on their placement estimate; the detailed route of the changed nets then stopped at its first
-  pass with DRT-1231 on a pin that the repair had not touched, so no repaired block was written or timed.
+- The block of the present RTL and constraints (commit f340c50) passes the sign-off command (run r34,
+  `runs/r34_fix_stage.rst`) and misses the clock targets, so it is not fully signed off. Run r31
+  (`runs/r31_mended_rtl_layout.rst`), one `make signoff` from an empty build folder in a fresh clone, ended with
+  `SIGNOFF FAIL` on slack alone (setup -9.9 ps at SS, hold -5.4 ps at FF): its eco stage repaired to its margins on
+  the placement estimate of the nets that it changed and then routed the whole block again, which took those
+  margins. Run r34 kept r31's stages up to the eco stage and ran the fix stage (below), the final stage and sign-off:
+  setup +9.2 ps at SS and hold +6.9 ps at FF. Both pass with little margin. Of the own checks only the clock check
+  fails, on r31's tree, at both corners: insertion 408.1 ps at SS (350), skew 93.0 ps (80) and a port register
+  +28.0 ps from the mean (25), and at FF the port register at +30.0 ps. The trunk carries its 0.16 um rule
+  (`make check-trunk` passes). A lead, not yet a proven cause: the global routes of the root and quadrant nets run
+  partly on M3 to M5 though the clock range is M6 and M7 (125 um of `clk_root_0`'s 410 um of guides, 89.5 um of
+  `clk_level2_0`'s on M4), and the root-to-quadrant step takes 104 to 132 ps at SS against 31 to 49 ps for each
+  level below it. Mending the tree needs a new layout from the tree stage on.
+- The fix stage (from commit 96210bb, run r34, `runs/r34_fix_stage.rst`) repairs the eco stage's routed block
+  on its own extraction without routing it again as a whole: it swaps LVT cells of paths under 10 ps of setup at
+  SS to SLVT in place, buffers register data pins under 10 ps of hold, places the buffers with every other cell
+  held, stores every pin's access points, removes the wires of each net that meets one of its pins away from
+  those points, and routes the nets without wires in detail on the stored points. On r31's block it made 69 swaps
+  and 105 buffers, removed the wires of 50 nets and routed 246 nets to 0 violations in 17 minutes at 12 threads;
+  the stage took 59 minutes. It repairs setup and hold only, not slew or capacitance, and it leaves an endpoint
+  whose setup can't take a buffer (one in r34).
 - The eco stage's in-place path cannot keep the route stage's wires once it swaps a cell: the end of the
   incremental global route that it holds open around the swaps removes the detailed wires of every net on a
   swapped cell (r31, and a scratch session on one swap). The stage then counts the loss as a cause and routes the
-  whole block again. No stage repairs hold or slew after that route.
-- Clock insertion at SS is 387.9 ps against 350 on the signed-off block (`own:check-clock`, release run r24, as
-  in r22), so the block is not fully signed off. The target is reachable: run r23 (`runs/r23_trunk_rule.rst`)
+  whole block again. The fix stage then repairs setup and hold on that route's extraction (above).
+- On release 1.0's block, clock insertion at SS is 387.9 ps against 350 (`own:check-clock`, release run r24, as
+  in r22), so that block is not fully signed off either. The target is reachable: run r23 (`runs/r23_trunk_rule.rst`)
   routed the 25 trunk nets at a rule of 0.16 um on M6 and M7 and measured 307.7 ps at SS and 227.1 ps at FF, with
   skew 65.6 and 58.6 ps and every own check passing. Its block failed sign-off on two causes that its record
   diagnoses: the repair before the eco stage's second route timed the trunk from placement (setup -13.6 ps at SS),
@@ -158,11 +156,14 @@ Open:
   routing 1 h 30 min, +30.8 ps setup and +14.5 ps hold, 1,386 more hold buffers over the two stages). Run r31
   then took this flow through detailed routing, the eco stage, the final stage and sign-off on the RTL of f340c50
   (above): the trunk passes `check-trunk` on the routed block, and the insertion target is still missed.
-- The worst hold at sign-off is +2.6 ps at FF, on a scan-input path of the decision stage's neighbor state;
-  setup at SS is +4.4 ps. Both pass with little margin.
+- On release 1.0's block the worst hold at sign-off is +2.6 ps at FF, on a scan-input path of the decision
+  stage's neighbor state, and setup at SS is +4.4 ps. Both pass with little margin.
 - In release 1.0 the eco stage repairs the routed block and then routes it all again in detail (2 h 17 min at
   14 threads in r22), since an incremental detailed route over kept wires stopped with DRT-1231 in runs r19 and
-  r20 and with DRT-0206 in r20 (`runs/r19_eco_stage.rst`, `runs/r20_eco_retry.rst`). The stage from dc95e11 on
+  r20 and with DRT-0206 in r20 (`runs/r19_eco_stage.rst`, `runs/r20_eco_retry.rst`). Run r34 found one cause
+  of DRT-1231: a kept wire that meets a pin inside a routing window whose access points all lie in another window
+  (an M2 path ending on a scan-enable pin's M2 shape 1 um from its access points); the fix stage removes such
+  wires first. The DRT-0206 stop of r20 was not diagnosed. The stage from dc95e11 on
   was to keep every wire when swaps in place suffice; in r31 it needed new cells and routed the whole block again
   in 2 h 6 min at 14 threads (2 h 52 min for the stage).
 - Release 1.0 comes from run r24, which was made as three make commands on one build folder kept on this
@@ -196,7 +197,8 @@ Open:
   threads (`runs/r31_mended_rtl_layout.rst`): synthesis to the tree 89 minutes, global routing 1 h 14 min,
   detailed routing 2 h 13 min, the eco stage with new cells 2 h 52 min (2 h 6 min of it the detailed route of the
   whole block), final report and GDS about 24 minutes, and the sign-off command 70 minutes with the own checks
-  beside it. A whole `make signoff` has not been timed from an empty folder on an otherwise idle machine here. The scan shift simulation (30 minutes in
+  beside it. In r34 at 12 threads the fix stage took 59 minutes (its pin access 23 and its route 17), the final
+  stage 19 minutes and the sign-off command 64 minutes with the own checks beside it. A whole `make signoff` has not been timed from an empty folder on an otherwise idle machine here. The scan shift simulation (30 minutes in
   r21, 62 in r22, 59 in r24, in Icarus) runs beside the sign-off command.
 
 ## Using the repository
@@ -230,7 +232,9 @@ utilization, power feed point, Liberty view and two-instance stack checks, each 
 rejected), `make views` writes the hand-off views to `build/rdoq/views/` (GDS, abstract LEF, a late and an early
 Liberty view at each of SS, TT and FF, netlist, SPEF and both SDCs; `VIEWS_RESULTS` names another results folder to take them from),
 `make check-liberty` compares the views with full-instance timing, `make check-stack` builds and times two
-abutted instances (`STACK_RESULTS` names another results folder), `make eco` runs the repair after routing, `make correlate` compares estimated and
+abutted instances (`STACK_RESULTS` names another results folder), `make eco` runs the repair after routing, `make fix`
+the repair of the routed block in place after it (`make check-fix-wires-bad` shows its wire check rejecting a moved
+register on a built eco database), `make correlate` compares estimated and
 extracted parasitics, `make chain-detail` lists the worst chain outputs, and `make report-paths` prints the worst
 path into each decision stage and the SLVT share. `LANES` (2 to 4, default 2)
 and `NUM_CORES` are make variables.
