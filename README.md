@@ -135,7 +135,8 @@ Open:
   that missed the target, each with its record: r12 (`runs/r12_tree_layers_fitted_rc.rst`), r14 and r15
   (`runs/r14_r15_trunk_trials.rst`). Run r25 (`runs/r25_trunk_rule_route.rst`) set the rule in the route stage
   and routed clean after iteration 7.
-- The flow from commit dc95e11 on addresses both causes, and has not yet reached sign-off. It sets the trunk rule
+- The flow from commit dc95e11 on addresses both causes; its block (r31, repaired in r34) passes the sign-off
+  command and misses the insertion target. It sets the trunk rule
   before the route stage's detailed routing (`flow/clock_trunk.tcl`), holds every net to 80 um of wire from
   placement to global routing (derived in the floorplan document), splits the gated leaves over the tree's leaf
   slew limit in the tree stage, repairs at global routing with 30 ps of setup and 15 ps of hold margin, and repairs
